@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix that is now in :doc:`plan` and :doc:`interface`, and the
+bench run or layout run that shows it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A partition register on ``seq_clk_en`` sits behind the root gate,
+       captures 0 when the gate closes and never sees the enable return. A core
+       reset also drops the enable, so the synchronous reset is never clocked
+       and a stale ``smp_ready`` accepts samples.
+     - high
+     - ``seq_clk_en`` drives the gate's enable pin directly, timed as a full
+       cycle from a top flop. Gates are held open through reset and the reset
+       pipeline. The sequencer leaves reset from the end of that pipeline.
+       Synchronous resets everywhere but the two synchronizers. The stream
+       ready falls with ``rst_n`` without a clock.
+     - ``core_reset``, ``apb_reset``, ``strobes`` (idle gaps), the four-state
+       reset run
+   * - While a partition's clock is stopped, configuration writes are lost, a
+       registered ``smp_ready`` left high completes handshakes, and a level
+       ``seq_done`` from the last firing reads as done.
+     - high
+     - Gate window around each configuration write. ``smp_ready`` registered
+       low once all windows are complete. ``seq_done`` toggles per firing
+       after the pipeline drains, and gates close two cycles after it.
+     - ``config_idle``, ``strobes``
+   * - With channel-pair words every beat needed four reorder reads, the
+       second channel of a pair had no write slot, and firing 3 fell below
+       40 MS/s.
+     - high
+     - One word per link beat, a 1,024-bit collection register per partition,
+       a result queue, writes before reads. Each reorder SRAM sees 4 writes and
+       4 reads per range sample.
+     - ``workload`` (``channel_msps`` at least 40), ``link_hold``
+   * - A read issued at history entry held its data for several cycles in one
+       register that another channel overwrote, and one shared address bus
+       collided when one sample's write and another's read met on different
+       macros.
+     - high
+     - Read issued two cycles before the accumulate. Separate read and write
+       address buses, each macro's address selected by its own write enable.
+     - ``random_order`` (bit-exact in every firing, range boundaries included)
+   * - Utilization counted the blocked pin channels as free, which left a
+       17 um logic band 122% full.
+     - high
+     - Utilization is cell area over the core less SRAMs and blocked pin
+       channels. First estimate 188 x 126 um, top about 786 x 191 um.
+     - first placement of ``mts_part`` with its congestion map; the floorplan
+       check in CI uses the same definition
+   * - The readout shift acted after 16-bit saturation in the partition, so
+       echoes above a quarter of full scale clipped at every setting.
+     - medium
+     - A correlator scale (shift 0 to 3 with rounding) ahead of the
+       saturating accumulate. The top's readout shift sets the output scale.
+     - ``scales``; the model's residue search (2 LSB bound)
+   * - Bumps fed as single points on a thin M9 gave about 2.5% of drop
+       against a 2.0% top share.
+     - medium
+     - Top 2.5%, partition 0.5%. Each bump is given to sign-off as points
+       spread over its pad.
+     - the top's IR-drop run at the first full pass, and the partition's own
+   * - At 10 channels a partition's transmit is 320 bits, more than one beat
+       or word.
+     - medium
+     - The top supports 6 and 8 channels. Elaboration fails on any other
+       value.
+     - elaboration with ``CHANNELS`` = 10 fails; the bench runs at 8
+   * - Toggle parity after a reset of one side decided whether the core saw
+       new settings, and disabling a channel mid-frame deadlocked the
+       read-out.
+     - medium
+     - Four-phase exchange, forced after each side's own reset. Enables and
+       scale apply from shadows at a firing-0 start.
+     - ``apb_reset``, ``core_reset``, ``enables``
+   * - A disabled channel never completed its reorder word, and a channel one
+       range behind another overwrote held data.
+     - medium
+     - Every channel, disabled too, delivers its samples and its (zero)
+       results. The stream is range-major, and a violation is counted.
+     - ``enables``, ``order``
+
+Second review
+-------------
+
+These cases were found by reading the plan and requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A dropped strobe, a core reset or a strobe lost during reset release
+       leaves the firing index out of step with the transmitter for good.
+     - high
+     - A dropped strobe clears the pending one and unaligns the sequencer,
+       which then ignores strobes until ``CMD.REALIGN``. The next strobe is
+       firing 0. A core reset is a realign point, and the transmitter's
+       sequence restarts with it. Strobes during reset release are ignored
+       for exactly four edges, and a strobe after that waits for the
+       configuration exchange instead of being lost.
+     - ``strobes``, ``core_reset``
+   * - A disabled channel's last sample stays at the port when ready falls
+       and shifts that channel by one range once it is enabled.
+     - high
+     - The partition counts every channel, disabled ones too, and keeps
+       ``smp_ready`` high until all have delivered 256 samples. The stream
+       contract says the front end sends disabled channels' samples.
+     - ``enables``
+   * - A partition with every channel disabled never supplies its beats, so
+       the read-out stops.
+     - high
+     - Disabled channels still deliver zero results, so the partition's
+       collection register completes and its beats are zero.
+     - ``enables`` (all eight channels of ``u_part3`` disabled)
+   * - A core reset loses the final revision's calibration coefficients,
+       because only the partitions hold them.
+     - medium
+     - In the final revision the coefficients are stored on the APB side and
+       are part of the exchange after either reset.
+     - final revision (not built yet); its bench adds a core reset with
+       coefficients loaded

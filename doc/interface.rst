@@ -1,0 +1,251 @@
+Troilite-MTS interface
+======================
+
+This document gives what is seen at the ports and registers of both levels.
+Numbers here are the ones that verification checks. Behaviour inside the
+block is in :doc:`plan`.
+
+Top-level ports
+---------------
+
+All inputs and outputs other than APB and scan are sampled or launched on the
+rising edge of ``clk``. APB is on ``pclk``.
+
+===============================  =====  ======  ==========================================
+port                             dir    width   meaning
+===============================  =====  ======  ==========================================
+``clk``                          in     1       core clock, 888.8 ps
+``rst_n``                        in     1       core reset, low active, asynchronous assert
+``pclk``                         in     1       APB clock, 10 ns, asynchronous to ``clk``
+``preset_n``                     in     1       APB reset, low active, asynchronous assert
+``smpN_valid``                   in     1       sample stream N (N = 0 .. 3) to ``u_partN``
+``smpN_ready``                   out    1       stream N can take a sample
+``smpN_chan``                    in     3       channel tag, 0 .. CHANNELS - 1
+``smpN_data``                    in     24      I in [23:12], Q in [11:0], two's complement
+``fire``                         in     1       firing strobe, high for one cycle
+``bf_valid``                     out    1       link beat valid
+``bf_ready``                     in     1       beamformer takes the beat
+``bf_last``                      out    1       last beat of a frame
+``bf_data``                      out    256     one partition, one transmit, one range
+``apb_sel``                      in     1       APB select
+``apb_enable``                   in     1       APB access phase
+``apb_write``                    in     1       APB write
+``apb_addr``                     in     12      byte address, bits [1:0] ignored
+``apb_wdata``                    in     32      write data
+``apb_rdata``                    out    32      read data
+``apb_ready``                    out    1       transfer ends in this cycle
+``apb_slverr``                   out    1       error response, with ``apb_ready``
+``scan_en``                      in     1       scan shift enable
+``scan_in``                      in     20      chain inputs
+``scan_out``                     out    20      chain outputs
+===============================  =====  ======  ==========================================
+
+A stream transfer (sample or beat) happens on a rising edge of ``clk`` at which
+both valid and ready are high. Valid, tag and data must be held until the
+transfer happens. Ready may fall without a transfer.
+
+Scan chains ``scan_in[4N + i]`` to ``scan_out[4N + i]`` (i = 0 .. 3) run through
+``u_partN``. Chains 16 to 18 are the top's own on ``clk`` and chain 19 is the
+top's own on ``pclk``. In the RTL the scan outputs are tied low, and the chains
+are stitched in the layout.
+
+Sample streams
+--------------
+
+A stream takes samples only while a firing is open (see the sequencer below).
+It takes at most one sample every two cycles. Every channel of the stream,
+enabled or not, must deliver exactly 256 samples per firing, range-major: a
+channel's sample ``r + 1`` must not come before every channel has delivered
+sample ``r``. Once every channel has 256 samples, ``smpN_ready`` stays low until
+the next firing opens. A sample of a disabled channel is taken and dropped, and
+its results are zeros.
+
+A sample for a channel that is ahead of the slowest channel of its stream, or
+that already has 256 samples, breaks the contract. It is taken and counted in
+``ERR_ORDER``. A sample ahead of its range is processed at its channel's own
+range index, so the sums of firings 0 to 2 stay exact. The link content of a
+frame in which the contract broke is not defined, but the frame completes and
+the block keeps running.
+
+Firing strobe and sequencer
+---------------------------
+
+The sequencer counts strobes modulo 4. It is aligned after a core reset and
+after ``CMD.REALIGN``, and the first strobe after either is firing 0.
+
+============================================  ==============================================
+case                                          outcome
+============================================  ==============================================
+strobe, no firing open, none pending          the next firing opens; ``smpN_ready`` can rise
+                                              from 4 cycles after the strobe and rises by 12
+strobe while a firing is open                 held as pending; ``ERR_STROBE.OVERRUN`` + 1;
+                                              the firing opens when the current one closes
+strobe while one is pending                   dropped; ``ERR_STROBE.DROPPED`` + 1; the pending
+                                              strobe is cleared as well and the sequencer
+                                              becomes unaligned
+strobe while unaligned                        ignored, not counted
+strobe in the cycle that ``CMD.REALIGN``      ignored; the realign applies from the next
+takes effect                                  cycle
+strobe during a configuration exchange after  held as pending, not counted, and started when
+a core reset                                  the exchange ends
+strobe during the fourth firing's read-out    held as pending; the next firing 0 opens once
+                                              the last beat of the frame has been taken
+============================================  ==============================================
+
+A firing is open from its start until every partition has taken all its
+samples and emptied its pipeline, and in firing 3 also until the beat with
+``bf_last`` has been taken.
+
+Beamformer link
+---------------
+
+In firing 3 the block sends the frame's 4,096 beats in the order of
+:doc:`plan` (range, then transmit, then partition). Each channel's slot is
+``{I[15:0], Q[15:0]}`` after the readout rounding. ``bf_valid`` stays high
+until a beat is taken, with ``bf_data`` and ``bf_last`` unchanged. While
+``bf_ready`` is low the block fills its reorder buffer, then stops taking
+samples; no result is lost, and the frame completes once ``bf_ready`` returns.
+At 40 MS/s per channel and ``bf_ready`` held high, ``smpN_ready`` is never held
+low by the link.
+
+Resets at the ports
+-------------------
+
+Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 1.
+
+==================================  ===========================================================
+event                               outcome
+==================================  ===========================================================
+``rst_n`` falls                     ``smpN_ready`` and ``bf_valid`` fall at once, without a
+                                    clock; no transfer happens while ``rst_n`` is low
+``rst_n`` low                       the firing in progress is abandoned; the sequencer, error
+                                    counters and ``STATUS`` return to reset values; APB
+                                    registers keep their values and APB keeps working
+edges 1 to 4 after ``rst_n`` rises  ``fire`` is ignored
+edge 5 and later                    ``fire`` is taken; it starts firing 0 once the core side
+                                    has received the configuration (at most 2 us)
+==================================  ===========================================================
+
+Count the first rising edge of ``pclk`` at which ``preset_n`` is high as edge 1.
+
+==================================  ===========================================================
+event                               outcome
+==================================  ===========================================================
+``preset_n`` falls                  ``apb_ready`` falls at once and stays low while
+                                    ``preset_n`` is low
+``preset_n`` low                    registers return to their reset values; a firing in
+                                    progress goes on with the configuration it had
+edges 1 and 2 after release         ``apb_ready`` low
+edge 3 and later                    ``apb_ready`` high in every access phase; an access whose
+                                    setup phase is at edge 3 ends at edge 4
+==================================  ===========================================================
+
+After an APB reset the reset values of ``CTRL`` and ``CHAN_EN`` are sent to the
+core side and take effect at the next firing-0 start.
+
+APB
+---
+
+Every access ends in its first access-phase cycle (no wait states) once the
+APB side is out of reset. ``apb_slverr`` is set for an address outside the map
+below and for a write to a read-only register. Such a write changes nothing,
+and such a read returns zero.
+
+=======  ==============  ====  ============  ==================================================
+offset   name            type  reset         fields
+=======  ==============  ====  ============  ==================================================
+0x000    ``ID``          RO    0x4D545301    [31:8] 0x4D5453, [7:0] revision (1 base, 2 final)
+0x004    ``CTRL``        RW    0x00000003    [1:0] ``CORR_SCALE``, [5:4] ``READOUT_SHIFT``
+0x008    ``CHAN_EN``     RW    0xFFFFFFFF    bit 8p + c enables channel c of ``u_partp``
+0x00C    ``CMD``         W     0x00000000    [0] ``REALIGN``, [1] ``CLEAR_ERR``; write 1 to
+                                             request; reads 1 while the request is in flight
+0x010    ``STATUS``      RO    0x00000000    [0] ``ALIGNED``, [1] ``FIRING_OPEN``,
+                                             [3:2] ``FIRING``, [4] ``PENDING``,
+                                             [5] ``CONFIG_BUSY``, [15:8] ``FRAMES``
+0x014    ``ERR_STROBE``  RO    0x00000000    [15:0] ``OVERRUN``, [31:16] ``DROPPED``
+0x018    ``ERR_ORDER``   RO    0x00000000    [8p + 7:8p] violations on stream p
+0x400    ``COEF``        RW    0x00000000    0x400 to 0x4FF, gain and phase per channel in
+                                             the final revision; the base accepts writes
+                                             and reads zero
+=======  ==============  ====  ============  ==================================================
+
+Bits that are not listed read zero and ignore writes. ``CTRL`` bits [7:6] and
+[3:2] are reserved. Counters saturate at their largest value and are cleared by
+a core reset or by ``CMD.CLEAR_ERR``. ``FRAMES`` counts completed frames modulo
+256.
+
+``STATUS`` (other than ``CONFIG_BUSY``), ``ERR_STROBE`` and ``ERR_ORDER`` are
+copies of core-side state that are refreshed continuously, so a read may be up
+to 1 us old. After a core reset they read their reset values within 1 us.
+While ``rst_n`` is low they keep their last values.
+
+Requests that meet
+------------------
+
+================================================  ==============================================
+requests                                          outcome
+================================================  ==============================================
+write to ``CTRL`` or ``CHAN_EN`` and the          the value applies to the next frame if the
+firing-0 start of a frame                         write ended 2 us or more before the strobe;
+                                                  otherwise to this frame or the next (order is
+                                                  free)
+write to ``CTRL`` or ``CHAN_EN`` during a         stored; applies from the next firing-0 start,
+firing                                            never in the middle of a frame
+two writes before an exchange ends                the last value is sent; every value that has
+                                                  been read back once APB returns is the one
+                                                  that reaches the core side
+``CMD.CLEAR_ERR`` and an error in the same        the error may be counted or cleared (order is
+refresh                                           free)
+APB read of a counter as it changes               the old or the new value
+results of two partitions complete a range        each goes to its own reorder SRAM; the link
+in one cycle                                      order does not change
+same-channel sample while the previous one is     it waits; ``smpN_ready`` is low until it can
+in flight                                         be taken
+================================================  ==============================================
+
+Partition ports (``mts_part``)
+------------------------------
+
+All ports are on ``clk``. Every port but ``seq_clk_en`` is registered on the
+partition side, and the top registers its side too.
+
+======================  ===  ===============  ==========================================
+port                    dir  width            meaning
+======================  ===  ===============  ==========================================
+``clk``                 in   1                core clock, into the root clock gate
+``rst_n``               in   1                synchronous reset, low active
+``smp_valid``           in   1                sample stream valid
+``smp_ready``           out  1                registered ready
+``smp_chan``            in   clog2(CHANNELS)  channel tag
+``smp_data``            in   24               I [23:12], Q [11:0]
+``seq_start``           in   1                firing start, one cycle
+``seq_firing``          in   2                firing index, valid with ``seq_start``
+``seq_done``            out  1                toggles once a firing's samples are all
+                                              taken and the pipeline is empty
+``seq_clk_en``          in   1                root clock gate enable, straight to the gate
+``cfg_we``              in   1                configuration write, one cycle
+``cfg_addr``            in   6                0: channel enables; 1: correlator scale;
+                                              0x10 to 0x1F: coefficients (final)
+``cfg_wdata``           in   32               write data
+``res_valid``           out  1                final sum of one channel and range
+``res_chan``            out  clog2(CHANNELS)  its channel
+``res_range``           out  8                its range
+``res_data``            out  128              {t3, t2, t1, t0}, each {I[15:0], Q[15:0]}
+``res_hold``            in   1                take no sample while high
+``stat_order_err``      out  1                one-cycle pulse per order violation
+``scan_en``             in   1                scan shift enable, also the gate's test enable
+``scan_in``             in   4                chain inputs
+``scan_out``            out  4                chain outputs, tied low in the RTL
+======================  ===  ===============  ==========================================
+
+Rules between the top and a partition:
+
+- ``seq_clk_en`` is high from at least two cycles before ``seq_start`` until at
+  least two cycles after the ``seq_done`` toggle, around every ``cfg_we``, and
+  throughout reset and the reset pipeline.
+- ``cfg_we`` is only given at least two cycles after ``seq_clk_en`` rises. Its
+  values take effect at the next ``seq_start`` with ``seq_firing`` = 0.
+- After ``res_hold`` is seen high, the partition takes no new sample, and at
+  most 6 more results leave it.
+- ``res_valid`` carries one channel and one range, at most once every two
+  cycles.
