@@ -88,8 +88,14 @@ strobe in the cycle that ``CMD.REALIGN``      ignored; the realign applies from 
 takes effect                                  cycle
 strobe during a configuration exchange after  held as pending, not counted, and started when
 a core reset                                  the exchange ends
-strobe during the fourth firing's read-out    held as pending; the next firing 0 opens once
-                                              the last beat of the frame has been taken
+strobe during the fourth firing's read-out    held as pending and counted in ``OVERRUN``;
+                                              the next firing 0 opens once the last beat of
+                                              the frame has been taken
+second strobe during that exchange            dropped, as any strobe while one is pending
+``CMD.REALIGN`` while a firing is open        the open firing runs on until it closes, a
+                                              pending strobe is cleared, and the next strobe
+                                              is firing 0 (held as pending while the old
+                                              firing is still open)
 ============================================  ==============================================
 
 A firing is open from its start until every partition has taken all its
@@ -170,9 +176,10 @@ offset   name            type  reset         fields
 =======  ==============  ====  ============  ==================================================
 
 Bits that are not listed read zero and ignore writes. ``CTRL`` bits [7:6] and
-[3:2] are reserved. Counters saturate at their largest value and are cleared by
-a core reset or by ``CMD.CLEAR_ERR``. ``FRAMES`` counts completed frames modulo
-256.
+[3:2] are reserved. The counters in ``ERR_STROBE`` and ``ERR_ORDER`` saturate at
+their largest value and are cleared by a core reset or by ``CMD.CLEAR_ERR``.
+``FRAMES`` counts completed frames modulo 256 and is cleared by a core reset
+only. ``STATUS.FIRING`` holds the index of the last firing started.
 
 ``STATUS`` (other than ``CONFIG_BUSY``), ``ERR_STROBE`` and ``ERR_ORDER`` are
 copies of core-side state that are refreshed continuously, so a read may be up
