@@ -1,0 +1,1403 @@
+`timescale 1ns/1ps
+
+module troilite_mts_tb;
+  import mts_ref_pkg::*;
+
+  localparam real PCLK_HALF   = 5.0;
+  localparam real PCLK_PHASE  = 3.217;
+  localparam real SETTLE      = 0.05;
+  localparam real DRIVE       = 0.1;
+  localparam real APB_DRIVE   = 1.0;
+  localparam real WATCHDOG_NS = 300000.0;
+
+  localparam logic [11:0] A_ID         = 12'h000;
+  localparam logic [11:0] A_CTRL       = 12'h004;
+  localparam logic [11:0] A_CHAN_EN    = 12'h008;
+  localparam logic [11:0] A_CMD        = 12'h00C;
+  localparam logic [11:0] A_STATUS     = 12'h010;
+  localparam logic [11:0] A_ERR_STROBE = 12'h014;
+  localparam logic [11:0] A_ERR_ORDER  = 12'h018;
+  localparam logic [11:0] A_COEF       = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D54_5301;
+
+  // ports
+  logic             clk = 1'b0;
+  logic             pclk = 1'b0;
+  logic             rst_n = 1'b1;
+  logic             preset_n = 1'b1;
+  longint           cyc = 0;
+
+  logic [3:0]       smp_valid = '0;
+  wire  [3:0]       smp_ready;
+  logic [3:0][2:0]  smp_chan = '0;
+  logic [3:0][23:0] smp_data = '0;
+  logic             fire = 1'b0;
+  wire              bf_valid;
+  logic             bf_ready = 1'b1;
+  wire              bf_last;
+  wire  [255:0]     bf_data;
+  logic             apb_sel = 1'b0;
+  logic             apb_enable = 1'b0;
+  logic             apb_write = 1'b0;
+  logic [11:0]      apb_addr = '0;
+  logic [31:0]      apb_wdata = '0;
+  wire  [31:0]      apb_rdata;
+  wire              apb_ready;
+  wire              apb_slverr;
+  logic             scan_en = 1'b0;
+  logic [19:0]      scan_in = '0;
+  wire  [19:0]      scan_out;
+
+  troilite_mts dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .preset_n   (preset_n),
+    .smp0_valid (smp_valid[0]),
+    .smp0_ready (smp_ready[0]),
+    .smp0_chan  (smp_chan[0]),
+    .smp0_data  (smp_data[0]),
+    .smp1_valid (smp_valid[1]),
+    .smp1_ready (smp_ready[1]),
+    .smp1_chan  (smp_chan[1]),
+    .smp1_data  (smp_data[1]),
+    .smp2_valid (smp_valid[2]),
+    .smp2_ready (smp_ready[2]),
+    .smp2_chan  (smp_chan[2]),
+    .smp2_data  (smp_data[2]),
+    .smp3_valid (smp_valid[3]),
+    .smp3_ready (smp_ready[3]),
+    .smp3_chan  (smp_chan[3]),
+    .smp3_data  (smp_data[3]),
+    .fire       (fire),
+    .bf_valid   (bf_valid),
+    .bf_ready   (bf_ready),
+    .bf_last    (bf_last),
+    .bf_data    (bf_data),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // =======================================================================
+  // The bench: stimulus, reference bookkeeping and checks. It lives in a
+  // class so that every task is compiled on its own.
+
+  class mts_bench;
+    string  test_name = "workload";
+    int     seed = 1;
+    real    period_ns = 0.8888;
+    mts_rng rng;
+    int     errors = 0;
+
+    // Values for the design's inputs. Only module processes write the
+    // ports: Verilator does not re-evaluate the design's combinational
+    // logic reliably after a port is written from a class method.
+    logic [3:0]       o_smp_valid = '0;
+    logic [3:0][2:0]  o_smp_chan = '0;
+    logic [3:0][23:0] o_smp_data = '0;
+    logic             o_fire = 1'b0;
+    logic             o_bf_ready = 1'b1;
+    logic             o_apb_sel = 1'b0;
+    logic             o_apb_enable = 1'b0;
+    logic             o_apb_write = 1'b0;
+    logic [11:0]      o_apb_addr = '0;
+    logic [31:0]      o_apb_wdata = '0;
+    logic             o_rst_n = 1'b0;
+    logic             o_preset_n = 1'b0;
+    real              last_edge_ns = 0.0;
+
+    // ---------------------------------------------------------------------
+    // verdict
+
+    function void fail(string msg);
+      errors++;
+      if (errors <= 60) $display("BENCH FAIL: %0.3f ns [%s] %s", $realtime, test_name, msg);
+    endfunction
+
+    function void note(string msg);
+      $display("INFO %0.3f ns [%s] %s", $realtime, test_name, msg);
+    endfunction
+
+    task finish_run();
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish(0);
+    endtask
+
+    task fatal(string msg);
+      fail(msg);
+      finish_run();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // time
+
+    // test code resumes just after an edge, once the monitors have run
+    task tick();
+      @(posedge clk);
+      #(SETTLE);
+    endtask
+
+    task ticks(int n);
+      repeat (n) tick();
+    endtask
+
+    task wait_ns(real t);
+      #(t);
+      tick();
+    endtask
+
+    task wait_until_ns(real t);
+      if ($realtime < t) #(t - $realtime);
+      tick();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset bookkeeping
+
+    bit     core_released = 0;
+    bit     apb_released = 0;
+    longint core_edge = 0;   // edge n after the last rst_n release (1 = first)
+    longint apb_edge = 0;
+    real    core_release_ns = 0.0;
+    real    apb_release_ns = 0.0;
+
+    // ---------------------------------------------------------------------
+    // sample streams
+
+    smp_item_t sq [4][$];
+    smp_item_t s_cur [4];
+    bit        s_busy [4] = '{default: 0};
+    bit        s_taken [4] = '{default: 0};
+    int        s_gap [4] = '{default: 0};
+    int        fires_issued = 0;       // strobes that open (or will open) a firing
+    int        taken_cnt [int];        // by fseq * 4 + stream
+    int        queued_cnt [int];
+    real       last_take_ns [int];
+    longint    stream_last_take_cyc [4] = '{default: 0};
+    bit        rate_check = 0;
+    real       rate_limit_ns = 25.0;
+
+    function void drive_streams();
+      for (int p = 0; p < 4; p++) begin
+        if (s_taken[p]) begin
+          s_taken[p] = 0;
+          s_busy[p] = 0;
+        end
+        if (!s_busy[p] && sq[p].size() > 0 && $realtime >= sq[p][0].release_ns) begin
+          s_cur[p] = sq[p].pop_front();
+          s_busy[p] = 1;
+          s_gap[p] = s_cur[p].gap;
+        end
+        if (s_busy[p] && s_gap[p] == 0) begin
+          o_smp_valid[p] = 1'b1;
+          o_smp_chan[p] = s_cur[p].chan;
+          o_smp_data[p] = s_cur[p].data;
+        end else begin
+          if (s_busy[p]) s_gap[p]--;
+          o_smp_valid[p] = 1'b0;
+          o_smp_chan[p] = 3'(rng.uniform(0, 7));
+          o_smp_data[p] = 24'(rng.next32());
+        end
+      end
+    endfunction
+
+    function void sample_taken(int p);
+      int key;
+      if (rst_n !== 1'b1) begin
+        fail($sformatf("stream %0d took a sample while rst_n was low", p));
+        return;
+      end
+      if (!s_busy[p] || s_gap[p] != 0) begin
+        fail($sformatf("stream %0d transfer without an offered sample", p));
+        return;
+      end
+      if (s_cur[p].fseq >= fires_issued)
+        fail($sformatf("stream %0d took a sample of firing %0d before its strobe (strobes %0d)",
+                       p, s_cur[p].fseq, fires_issued));
+      if (s_cur[p].fseq % 4 == 0 && exp_frames.size() > 0 && exp_frames[0].fseq0 < s_cur[p].fseq)
+        fail($sformatf("stream %0d took a firing 0 sample before the last beat of the previous frame", p));
+      key = s_cur[p].fseq * 4 + p;
+      if (!taken_cnt.exists(key)) taken_cnt[key] = 0;
+      taken_cnt[key]++;
+      last_take_ns[key] = $realtime;
+      stream_last_take_cyc[p] = cyc;
+      if (rate_check && $realtime - s_cur[p].release_ns > rate_limit_ns)
+        fail($sformatf("stream %0d: a sample waited %0.1f ns at 40 MS/s", p, $realtime - s_cur[p].release_ns));
+      s_taken[p] = 1;
+    endfunction
+
+    function void flush_streams();
+      for (int p = 0; p < 4; p++) begin
+        sq[p].delete();
+        s_busy[p] = 0;
+        s_taken[p] = 0;
+        s_gap[p] = 0;
+      end
+      taken_cnt.delete();
+      queued_cnt.delete();
+      last_take_ns.delete();
+    endfunction
+
+    function int taken(int fseq, int p);
+      int key = fseq * 4 + p;
+      return taken_cnt.exists(key) ? taken_cnt[key] : 0;
+    endfunction
+
+    function int queued(int fseq, int p);
+      int key = fseq * 4 + p;
+      return queued_cnt.exists(key) ? queued_cnt[key] : 0;
+    endfunction
+
+    function bit firing_taken(int fseq);
+      for (int p = 0; p < 4; p++)
+        if (taken(fseq, p) < queued(fseq, p)) return 0;
+      return 1;
+    endfunction
+
+    function real firing_last_ns(int fseq);
+      real t = 0.0;
+      for (int p = 0; p < 4; p++)
+        if (last_take_ns.exists(fseq * 4 + p) && last_take_ns[fseq * 4 + p] > t) t = last_take_ns[fseq * 4 + p];
+      return t;
+    endfunction
+
+    function void queue_firing(mts_frame fr, int f, real base_ns);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < fr.items[f][p].size(); i++) begin
+          smp_item_t it = fr.items[f][p][i];
+          it.fseq = fr.fseq0 + f;
+          it.release_ns = base_ns + fr.items[f][p][i].release_ns;
+          sq[p].push_back(it);
+          queued_cnt[it.fseq * 4 + p] = queued(it.fseq, p) + 1;
+        end
+    endfunction
+
+    task wait_firing_taken(int fseq, real timeout_ns);
+      real t0 = $realtime;
+      while (!firing_taken(fseq)) begin
+        tick();
+        if ($realtime - t0 > timeout_ns)
+          fatal($sformatf("firing %0d: samples not taken after %0.0f ns (taken %0d %0d %0d %0d of %0d %0d %0d %0d, beat %0d)",
+                          fseq, timeout_ns, taken(fseq, 0), taken(fseq, 1), taken(fseq, 2), taken(fseq, 3),
+                          queued(fseq, 0), queued(fseq, 1), queued(fseq, 2), queued(fseq, 3), beat_index));
+      end
+    endtask
+
+    task wait_taken(int fseq, int p, int n, real timeout_ns);
+      real t0 = $realtime;
+      while (taken(fseq, p) < n) begin
+        tick();
+        if ($realtime - t0 > timeout_ns)
+          fatal($sformatf("firing %0d stream %0d: %0d samples not taken after %0.0f ns", fseq, p, n, timeout_ns));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // link
+
+    mts_frame exp_frames [$];
+    int       beat_index = 0;
+    int       beat_mismatches = 0;
+    longint   last_beat_cyc = 0;
+    int       link_mode = 0;        // 0 ready, 1 random, 2 held low
+    int       link_percent = 100;
+
+    function void drive_link();
+      case (link_mode)
+        0: o_bf_ready = 1'b1;
+        1: o_bf_ready = rng.chance(link_percent);
+        default: o_bf_ready = 1'b0;
+      endcase
+    endfunction
+
+    function void beat_taken();
+      mts_frame fr;
+      logic [255:0] want;
+      if (rst_n !== 1'b1) begin
+        fail("beat taken while rst_n was low");
+        return;
+      end
+      if (exp_frames.size() == 0) begin
+        fail($sformatf("unexpected beat, data %h", bf_data[63:0]));
+        return;
+      end
+      fr = exp_frames[0];
+      want = fr.beat(beat_index);
+      if (bf_data !== want) begin
+        beat_mismatches++;
+        if (fr.check_data && beat_mismatches <= 8) begin
+          int r = beat_index / 16;
+          int t = (beat_index / 4) % 4;
+          int p = beat_index % 4;
+          for (int c = 0; c < CHANNELS; c++)
+            if (bf_data[32 * c +: 32] !== want[32 * c +: 32])
+              fail($sformatf("%s beat %0d (range %0d, transmit %0d, partition %0d) channel %0d: got %h, want %h",
+                             fr.name, beat_index, r, t, p, c, bf_data[32 * c +: 32], want[32 * c +: 32]));
+        end
+      end
+      if (fr.check_data && bf_last !== (beat_index == BEATS - 1))
+        fail($sformatf("%s beat %0d: bf_last = %b", fr.name, beat_index, bf_last));
+      beat_index++;
+      if ((fr.check_data && beat_index == BEATS) || (!fr.check_data && bf_last === 1'b1)) begin
+        if (fr.check_data && beat_mismatches > 0)
+          fail($sformatf("%s: %0d of %0d beats differ from the model", fr.name, beat_mismatches, BEATS));
+        if (!fr.check_data)
+          note($sformatf("%s ended after %0d beats, %0d differ from the model (content not defined)",
+                         fr.name, beat_index, beat_mismatches));
+        fr.end_ns = $realtime;
+        exp_frames.pop_front();
+        beat_index = 0;
+        beat_mismatches = 0;
+        last_beat_cyc = cyc;
+      end else if (!fr.check_data && beat_index > 2 * BEATS) begin
+        fail($sformatf("%s: no bf_last after %0d beats", fr.name, beat_index));
+        exp_frames.pop_front();
+        beat_index = 0;
+      end
+    endfunction
+
+    task wait_beats(int n, real timeout_ns);
+      real t0 = $realtime;
+      while (beat_index < n) begin
+        tick();
+        if ($realtime - t0 > timeout_ns) fatal($sformatf("link: beat %0d not reached after %0.0f ns", n, timeout_ns));
+      end
+    endtask
+
+    function bit frame_pending(mts_frame fr);
+      foreach (exp_frames[i]) if (exp_frames[i] == fr) return 1;
+      return 0;
+    endfunction
+
+    task wait_frame_done(mts_frame fr, real timeout_ns);
+      real t0 = $realtime;
+      while (frame_pending(fr)) begin
+        tick();
+        if ($realtime - t0 > timeout_ns)
+          fatal($sformatf("%s: frame not complete after %0.0f ns (beat %0d)", fr.name, timeout_ns, beat_index));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // edge monitors, called by the module at each rising edge
+
+    function void on_clk_edge();
+      last_edge_ns = $realtime;
+      for (int p = 0; p < 4; p++)
+        if (smp_valid[p] === 1'b1 && smp_ready[p] === 1'b1) sample_taken(p);
+      if (bf_valid === 1'b1 && bf_ready === 1'b1) beat_taken();
+
+      if (rst_n !== 1'b1 && core_released) begin
+        if (smp_ready !== 4'b0000) fail($sformatf("smp_ready = %b while rst_n is low", smp_ready));
+        if (bf_valid !== 1'b0) fail("bf_valid high while rst_n is low");
+      end
+      if (rst_n === 1'b1 && core_released) begin
+        if ($isunknown(smp_ready) || $isunknown(bf_valid)) fail("smp_ready or bf_valid unknown");
+        else if (bf_valid && $isunknown({bf_last, bf_data})) fail("beat with unknown bits");
+      end
+      core_edge = (rst_n === 1'b1) ? core_edge + 1 : 0;
+    endfunction
+
+    function void on_pclk_edge();
+      if (preset_n !== 1'b1 && apb_released && apb_ready !== 1'b0) fail("apb_ready high while preset_n is low");
+      if (preset_n === 1'b1 && apb_released && apb_edge < 2 && apb_ready !== 1'b0)
+        fail($sformatf("apb_ready high at edge %0d after the APB reset", apb_edge + 1));
+      if (preset_n === 1'b1 && apb_released && $isunknown(apb_ready)) fail("apb_ready unknown");
+      apb_edge = (preset_n === 1'b1) ? apb_edge + 1 : 0;
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // firing strobe
+
+    longint strobe_cyc = 0;
+
+    // fire is raised for the next rising edge
+    task strobe(bit opens, bit prompt, string what);
+      if ($realtime - last_edge_ns >= DRIVE) tick();
+      o_fire = 1'b1;
+      tick();
+      o_fire = 1'b0;
+      strobe_cyc = cyc;
+      if (opens) fires_issued++;
+      if (prompt) check_prompt(cyc, what);
+    endtask
+
+    // smpN_ready may rise from 4 cycles after the strobe and must by 12
+    task check_prompt(longint e0, string what);
+      fork
+        begin
+          bit [3:0] seen = '0;
+          for (int k = 1; k <= 13; k++) begin
+            @(posedge clk);
+            for (int p = 0; p < 4; p++)
+              if (smp_ready[p] === 1'b1) begin
+                if (k <= 3) fail($sformatf("%s: stream %0d ready %0d cycles after the strobe", what, p, k));
+                seen[p] = 1'b1;
+              end
+          end
+          if (seen != 4'hF) fail($sformatf("%s: smp_ready (%b) did not rise within 12 cycles of the strobe", what, seen));
+        end
+      join_none
+    endtask
+
+    // ---------------------------------------------------------------------
+    // APB
+
+    bit  apb_busy = 0;
+    real apb_last_write_ns = 0.0;
+
+    task apb_xfer(bit wr, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output logic err);
+      int waits = 0;
+      while (apb_busy) @(posedge pclk);
+      apb_busy = 1;
+      @(posedge pclk);
+      o_apb_sel = 1'b1;
+      o_apb_enable = 1'b0;
+      o_apb_write = wr;
+      o_apb_addr = addr;
+      o_apb_wdata = wr ? wdata : rng.next32();
+      @(posedge pclk);
+      o_apb_enable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (apb_ready === 1'b1) break;
+        waits++;
+        if (waits > 100) begin
+          fail($sformatf("APB access to %h got no apb_ready", addr));
+          break;
+        end
+      end
+      rdata = apb_rdata;
+      err = apb_slverr;
+      if (waits > 0) fail($sformatf("APB access to %h took %0d wait states", addr, waits));
+      if ($isunknown(err) || (!wr && $isunknown(rdata))) fail($sformatf("APB access to %h: unknown response", addr));
+      o_apb_sel = 1'b0;
+      o_apb_enable = 1'b0;
+      o_apb_write = 1'b0;
+      o_apb_addr = 12'(rng.next32());
+      o_apb_wdata = rng.next32();
+      if (wr) apb_last_write_ns = $realtime;
+      apb_busy = 0;
+    endtask
+
+    task apb_wr(logic [11:0] addr, logic [31:0] data, bit want_err = 0);
+      logic [31:0] rd;
+      logic err;
+      apb_xfer(1'b1, addr, data, rd, err);
+      if (err !== want_err) fail($sformatf("APB write %h to %h: slverr = %b", data, addr, err));
+    endtask
+
+    task apb_rd(logic [11:0] addr, output logic [31:0] data, input bit want_err = 0);
+      logic err;
+      apb_xfer(1'b0, addr, 32'h0, data, err);
+      if (err !== want_err) fail($sformatf("APB read of %h: slverr = %b", addr, err));
+      if (err === 1'b1 && data !== 32'h0) fail($sformatf("APB read of %h with slverr returned %h", addr, data));
+    endtask
+
+    task apb_expect(logic [11:0] addr, logic [31:0] want, string what);
+      logic [31:0] got;
+      apb_rd(addr, got);
+      if (got !== want) fail($sformatf("%s: %h reads %h, want %h", what, addr, got, want));
+    endtask
+
+    task set_config(int corr_scale, int readout_shift, logic [31:0] enables);
+      logic [31:0] ctrl = {26'h0, 2'(readout_shift), 2'b00, 2'(corr_scale)};
+      apb_wr(A_CTRL, ctrl);
+      apb_wr(A_CHAN_EN, enables);
+      apb_expect(A_CTRL, ctrl, "CTRL read-back");
+      apb_expect(A_CHAN_EN, enables, "CHAN_EN read-back");
+    endtask
+
+    // STATUS, ERR_STROBE and ERR_ORDER may be 1 us old; -1 skips a field
+    task status_expect(int aligned, int open, int pending, int frames, string what);
+      logic [31:0] st;
+      apb_rd(A_STATUS, st);
+      if (st[31:16] !== 16'h0 || st[7:6] !== 2'b00) fail($sformatf("%s: STATUS %h has reserved bits set", what, st));
+      if (aligned >= 0 && st[0] !== aligned[0]) fail($sformatf("%s: STATUS.ALIGNED = %b", what, st[0]));
+      if (open >= 0 && st[1] !== open[0]) fail($sformatf("%s: STATUS.FIRING_OPEN = %b", what, st[1]));
+      if (pending >= 0 && st[4] !== pending[0]) fail($sformatf("%s: STATUS.PENDING = %b", what, st[4]));
+      if (frames >= 0 && st[15:8] !== frames[7:0]) fail($sformatf("%s: STATUS.FRAMES = %0d, want %0d", what, st[15:8], frames));
+    endtask
+
+    task status_firing_expect(int firing, string what);
+      logic [31:0] st;
+      apb_rd(A_STATUS, st);
+      if (st[1] !== 1'b1 || st[3:2] !== firing[1:0])
+        fail($sformatf("%s: STATUS %h, want firing %0d open", what, st, firing));
+    endtask
+
+    task cmd_wait_done(string what);
+      logic [31:0] v;
+      real t0 = $realtime;
+      do begin
+        apb_rd(A_CMD, v);
+        if (v[31:2] !== 30'h0) fail($sformatf("%s: CMD reads %h", what, v));
+        if ($realtime - t0 > 2000.0) begin
+          fail($sformatf("%s: CMD still reads %h after 2 us", what, v));
+          break;
+        end
+      end while (v[1:0] !== 2'b00);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // frames
+
+    int next_fseq = 0;
+
+    function mts_frame new_frame(string name, int corr_scale, int readout_shift, logic [31:0] enables);
+      mts_frame fr = new(name);
+      fr.corr_scale = corr_scale;
+      fr.readout_shift = readout_shift;
+      fr.chan_en = enables;
+      return fr;
+    endfunction
+
+    function mts_frame random_frame(string name, int corr_scale, int readout_shift, logic [31:0] enables,
+                                    bit shuffle, int gap_kind);
+      mts_frame fr = new_frame(name, corr_scale, readout_shift, enables);
+      fr.fill_random(rng);
+      fr.make_items(rng, shuffle, gap_kind, 0.0, 0.0);
+      return fr;
+    endfunction
+
+    function void begin_frame(mts_frame fr);
+      fr.compute();
+      fr.fseq0 = next_fseq;
+      next_fseq += 4;
+      exp_frames.push_back(fr);
+    endfunction
+
+    // strobe firing f of a frame and queue its samples
+    task fire_firing(mts_frame fr, int f, bit opens, bit prompt);
+      strobe(opens, prompt, $sformatf("%s firing %0d", fr.name, f));
+      fr.strobe_ns[f] = $realtime;
+      queue_firing(fr, f, $realtime);
+    endtask
+
+    // Runs a frame that begin_frame has queued. Each strobe waits for the
+    // previous firing's samples (or the previous frame's last beat) and gap_ns.
+    task run_frame(mts_frame fr, real gap_ns, bit prompt, int first = 0);
+      real t0 = $realtime;
+      while (exp_frames[0] != fr) begin
+        tick();
+        if ($realtime - t0 > 60000.0) fatal($sformatf("%s: previous frame did not end", fr.name));
+      end
+      for (int f = first; f < 4; f++) begin
+        if (f > 0) wait_firing_taken(fr.fseq0 + f - 1, 40000.0);
+        if (gap_ns > 0.0) wait_ns(gap_ns);
+        fire_firing(fr, f, 1, prompt);
+      end
+      wait_firing_taken(fr.fseq0 + 3, 60000.0);
+      for (int f = 0; f < 4; f++) fr.last_sample_ns[f] = firing_last_ns(fr.fseq0 + f);
+      wait_frame_done(fr, 40000.0);
+    endtask
+
+    task play_frame(mts_frame fr, real gap_ns, bit prompt);
+      begin_frame(fr);
+      run_frame(fr, gap_ns, prompt);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // resets
+
+    // The module applies o_rst_n and o_preset_n between clock edges; these
+    // tasks return once the port has changed.
+    task power_on_reset();
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          apb_reset_release();
+        end
+        begin
+          repeat (40) @(posedge clk);
+          core_reset_release();
+        end
+      join
+      core_released = 1;
+      repeat (2) @(posedge pclk);
+      tick();
+    endtask
+
+    task core_reset_assert();
+      o_rst_n = 1'b0;
+      @(negedge rst_n);
+    endtask
+
+    task core_reset_release();
+      o_rst_n = 1'b1;
+      @(posedge rst_n);
+      core_release_ns = $realtime;
+    endtask
+
+    task apb_reset_assert();
+      o_preset_n = 1'b0;
+      @(negedge preset_n);
+    endtask
+
+    task apb_reset_release();
+      o_preset_n = 1'b1;
+      @(posedge preset_n);
+      apb_release_ns = $realtime;
+      apb_released = 1;
+    endtask
+
+    function void forget_core_state();
+      flush_streams();
+      exp_frames.delete();
+      beat_index = 0;
+      beat_mismatches = 0;
+      fires_issued = 0;
+      next_fseq = 0;
+    endfunction
+
+    function void check_stalled(string what, int quiet);
+      for (int p = 0; p < 4; p++)
+        if (cyc - stream_last_take_cyc[p] < quiet)
+          fail($sformatf("%s: stream %0d still took a sample %0d cycles ago", what, p, cyc - stream_last_take_cyc[p]));
+    endfunction
+
+    // every stream takes a sample again within span cycles
+    task wait_resumed(string what, int span);
+      longint c0 = cyc;
+      bit [3:0] moved = '0;
+      while (moved != 4'hF && cyc - c0 < span) begin
+        tick();
+        for (int p = 0; p < 4; p++) if (stream_last_take_cyc[p] > c0) moved[p] = 1'b1;
+      end
+      if (moved != 4'hF) fail($sformatf("%s: streams %b took nothing for %0d cycles", what, ~moved, span));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // tests
+
+    task test_workload();
+      mts_frame fr1;
+      mts_frame fr2;
+      real busy_ns = 0.0;
+      real idle_start;
+      logic [31:0] v;
+
+      fr1 = random_frame("capacity frame", 3, 0, 32'hFFFF_FFFF, 0, 0);
+      fr2 = new_frame("40 MS/s frame", 3, 0, 32'hFFFF_FFFF);
+      fr2.fill_random(rng);
+      fr2.make_items(rng, 0, 0, 25.0, 20.0);
+
+      wait_until_ns(core_release_ns + 2000.0);
+      play_frame(fr1, 100.0, 0);
+      for (int f = 0; f < 4; f++) busy_ns += fr1.last_sample_ns[f] - fr1.strobe_ns[f];
+      $display("FIGURE channel_msps %0.2f", 1024.0 / (busy_ns / 1000.0));
+      note($sformatf("capacity frame: firings busy for %0.0f ns", busy_ns));
+
+      rate_check = 1;
+      begin_frame(fr2);
+      wait_ns(200.0);
+      $display("FIGURE sustained_start_ns %0.1f", $realtime);
+      for (int f = 0; f < 4; f++) begin
+        if (f > 0) begin
+          wait_firing_taken(fr2.fseq0 + f - 1, 20000.0);
+          wait_ns(150.0);
+        end
+        fire_firing(fr2, f, 1, 1);
+      end
+      wait_firing_taken(fr2.fseq0 + 3, 20000.0);
+      wait_frame_done(fr2, 20000.0);
+      rate_check = 0;
+      $display("FIGURE sustained_end_ns %0.1f", $realtime);
+
+      ticks(20);
+      idle_start = $realtime;
+      $display("FIGURE idle_start_ns %0.1f", idle_start);
+      wait_until_ns(idle_start + 2200.0);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors");
+      status_expect(1, 0, 0, 2, "after two frames");
+      apb_rd(A_ERR_STROBE, v);
+      note($sformatf("ERR_STROBE = %h", v));
+    endtask
+
+    task test_random_order();
+      mts_frame fr1;
+      mts_frame fr2;
+
+      set_config(1, 2, 32'hFFFF_FFFF);
+      fr1 = random_frame("shuffled frame 1", 1, 2, 32'hFFFF_FFFF, 1, 1);
+      fr2 = random_frame("shuffled frame 2", 0, 3, 32'hFFFF_FFFF, 1, 1);
+      link_mode = 1;
+      link_percent = 85;
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      begin_frame(fr1);
+      fork
+        run_frame(fr1, 300.0, 1);
+        begin
+          wait_taken(fr1.fseq0 + 1, 0, 300, 20000.0);
+          set_config(0, 3, 32'hFFFF_FFFF);
+        end
+      join
+      play_frame(fr2, 300.0, 1);
+      link_mode = 0;
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors");
+      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors");
+      status_expect(1, 0, 0, 2, "after two frames");
+    endtask
+
+    task test_link_hold();
+      mts_frame fr;
+      int fs3;
+
+      set_config(3, 1, 32'hFFFF_FFFF);
+      fr = random_frame("held frame", 3, 1, 32'hFFFF_FFFF, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      begin_frame(fr);
+      fs3 = fr.fseq0 + 3;
+      fork
+        run_frame(fr, 150.0, 1);
+        begin
+          while (fires_issued <= fs3) begin
+            tick();
+            if ($realtime > 100000.0) fatal("link hold: firing 3 never started");
+          end
+          // long stall from the start of the read-out
+          link_mode = 2;
+          wait_taken(fs3, 0, 40, 5000.0);
+          ticks(3000);
+          check_stalled("first hold", 1500);
+          if (bf_valid !== 1'b1) fail("first hold: bf_valid low with results waiting");
+          link_mode = 1;
+          link_percent = 50;
+          wait_resumed("after the first hold", 3000);
+          ticks(2500);
+          link_mode = 2;
+          ticks(2000);
+          check_stalled("second hold", 1000);
+          link_mode = 1;
+          link_percent = 70;
+          wait_resumed("after the second hold", 3000);
+          ticks(1000);
+          link_percent = 30;
+        end
+      join
+      link_mode = 0;
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 1, "after the held frame");
+    endtask
+
+    task test_core_reset();
+      mts_frame fr1;
+      mts_frame fr2;
+      mts_frame fr3;
+      mts_frame fr4;
+      logic [31:0] en = 32'hFFFE_7FDF;
+
+      set_config(2, 3, en);
+      fr1 = random_frame("frame before reset", 2, 3, en, 0, 0);
+      fr1.check_data = 0;
+      make_order_items(fr1, 0, 2, "ahead");
+      fr2 = random_frame("frame after reset", 2, 3, en, 0, 0);
+      fr3 = random_frame("frame cut by the second reset", 2, 3, en, 0, 0);
+      fr4 = random_frame("frame after the second reset", 2, 3, en, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      // frame 1 with one early strobe, then a core reset in its read-out
+      begin_frame(fr1);
+      fire_firing(fr1, 0, 1, 1);
+      wait_taken(fr1.fseq0, 0, 500, 10000.0);
+      fire_firing(fr1, 1, 1, 0);
+      for (int f = 2; f < 4; f++) begin
+        wait_firing_taken(fr1.fseq0 + f - 1, 20000.0);
+        wait_ns(300.0);
+        fire_firing(fr1, f, 1, 1);
+      end
+      apb_expect(A_ERR_STROBE, 32'h0000_0001, "one overrun before the reset");
+      apb_expect(A_ERR_ORDER, 32'h0001_0000, "one order error before the reset");
+      wait_taken(fr1.fseq0 + 3, 0, 900, 20000.0);
+      wait_beats(200, 20000.0);
+      // a beat held on the link when the reset falls
+      link_mode = 2;
+      for (int i = 0; bf_valid !== 1'b1; i++) begin
+        tick();
+        if (i > 2000) fatal("no beat offered during the read-out before the reset");
+      end
+      ticks(3);
+
+      core_reset_assert();
+      forget_core_state();
+      begin_frame(fr2);
+      queue_firing(fr2, 0, $realtime);
+      link_mode = 0;
+      fork
+        begin
+          apb_expect(A_ID, ID_VALUE, "ID during core reset");
+          apb_expect(A_CTRL, 32'h0000_0032, "CTRL during core reset");
+          apb_expect(A_CHAN_EN, en, "CHAN_EN during core reset");
+          apb_expect(A_ERR_STROBE, 32'h0000_0001, "ERR_STROBE keeps its value during core reset");
+          apb_expect(A_ERR_ORDER, 32'h0001_0000, "ERR_ORDER keeps its value during core reset");
+          apb_wr(A_COEF + 12'h010, 32'h1234_5678);
+          apb_wr(A_CTRL, 32'h0000_0032);
+          apb_expect(A_COEF + 12'h010, 32'h0, "COEF during core reset");
+        end
+        ticks(300);
+      join
+      if (smp_valid !== 4'hF) fail("samples not offered during the core reset");
+
+      // samples offered from edge 1, strobe at exactly edge 5
+      core_reset_release();
+      ticks(4);
+      if (core_edge != 4 || smp_valid !== 4'hF) fail("samples not offered at edges 1 to 4 after the core reset");
+      strobe(1, 0, "strobe at edge 5");
+      if (core_edge != 5) fail($sformatf("strobe placed at edge %0d instead of 5", core_edge));
+      fr2.strobe_ns[0] = $realtime;
+      wait_taken(fr2.fseq0, 0, 1, 2000.0 + 20.0);
+      for (int f = 1; f < 4; f++) begin
+        wait_firing_taken(fr2.fseq0 + f - 1, 20000.0);
+        wait_ns(300.0);
+        fire_firing(fr2, f, 1, 1);
+      end
+      wait_firing_taken(fr2.fseq0 + 3, 20000.0);
+      wait_frame_done(fr2, 20000.0);
+      wait_until_ns(core_release_ns + 1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0, "strobe counters after the core reset");
+      apb_expect(A_ERR_ORDER, 32'h0, "order counters after the core reset");
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 1, "one frame after the core reset");
+
+      // second reset in firing 1; strobes at edges 1 and 4 are ignored
+      begin_frame(fr3);
+      fire_firing(fr3, 0, 1, 1);
+      wait_firing_taken(fr3.fseq0, 20000.0);
+      wait_ns(300.0);
+      fire_firing(fr3, 1, 1, 1);
+      wait_taken(fr3.fseq0 + 1, 2, 700, 20000.0);
+      core_reset_assert();
+      forget_core_state();
+      begin_frame(fr4);
+      queue_firing(fr4, 0, $realtime);
+      ticks(40);
+      // fire is high across edge 1, rst_n rises just before it
+      o_fire = 1'b1;
+      core_reset_release();
+      tick();
+      o_fire = 1'b0;
+      if (core_edge != 1) fail($sformatf("first ignored strobe at edge %0d", core_edge));
+      ticks(2);
+      strobe(0, 0, "strobe at edge 4");
+      if (core_edge != 4) fail($sformatf("second ignored strobe at edge %0d", core_edge));
+      wait_ns(1100.0);
+      status_expect(-1, 0, 0, 0, "after strobes at edges 1 and 4");
+      apb_expect(A_ERR_STROBE, 32'h0, "ignored strobes are not counted");
+      wait_ns(1900.0);
+      if (taken(fr4.fseq0, 0) != 0) fail("a strobe at edges 1 to 4 opened a firing");
+      // firing 0 samples are already offered
+      strobe(1, 1, "first strobe after the second reset");
+      fr4.strobe_ns[0] = $realtime;
+      for (int f = 1; f < 4; f++) begin
+        wait_firing_taken(fr4.fseq0 + f - 1, 20000.0);
+        wait_ns(300.0);
+        fire_firing(fr4, f, 1, 1);
+      end
+      wait_firing_taken(fr4.fseq0 + 3, 20000.0);
+      wait_frame_done(fr4, 20000.0);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 1, "one frame after the second reset");
+      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors after the second reset");
+    endtask
+
+    task test_apb_reset();
+      mts_frame fr1;
+      mts_frame fr2;
+      logic [31:0] en = 32'hF7FF_EFBF;
+
+      set_config(1, 1, en);
+      fr1 = random_frame("frame across the APB reset", 1, 1, en, 0, 0);
+      fr2 = random_frame("frame with reset values", 3, 0, 32'hFFFF_FFFF, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      begin_frame(fr1);
+      fork
+        run_frame(fr1, 300.0, 1);
+        begin
+          wait_taken(fr1.fseq0 + 1, 0, 1000, 20000.0);
+          // APB reset in the access phase of a read
+          while (apb_busy) @(posedge pclk);
+          apb_busy = 1;
+          @(posedge pclk);
+          o_apb_sel = 1'b1;
+          o_apb_enable = 1'b0;
+          o_apb_write = 1'b0;
+          o_apb_addr = A_CTRL;
+          @(posedge pclk);
+          o_apb_enable = 1'b1;
+          apb_reset_assert();
+          o_apb_sel = 1'b0;
+          o_apb_enable = 1'b0;
+          repeat (4) @(posedge pclk);
+          apb_reset_release();
+
+          // setup phase at edge 3, access phase at edge 4
+          @(posedge pclk);
+          @(posedge pclk);
+          o_apb_sel = 1'b1;
+          o_apb_write = 1'b0;
+          o_apb_addr = A_CTRL;
+          @(posedge pclk);
+          #(SETTLE);
+          if (apb_edge != 3) fail($sformatf("setup phase at APB edge %0d instead of 3", apb_edge));
+          o_apb_enable = 1'b1;
+          @(posedge pclk);
+          if (apb_ready !== 1'b1) fail("access with its setup phase at edge 3 did not end at edge 4");
+          else if (apb_rdata !== 32'h0000_0003 || apb_slverr !== 1'b0)
+            fail($sformatf("CTRL reads %h after the APB reset", apb_rdata));
+          o_apb_sel = 1'b0;
+          o_apb_enable = 1'b0;
+          apb_busy = 0;
+          apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after the APB reset");
+          apb_expect(A_CMD, 32'h0, "CMD after the APB reset");
+          apb_expect(A_ID, ID_VALUE, "ID after the APB reset");
+          apb_expect(A_COEF, 32'h0, "COEF after the APB reset");
+        end
+      join
+      wait_until_ns(apb_release_ns + 2000.0);
+      play_frame(fr2, 300.0, 1);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 2, "two frames across the APB reset");
+    endtask
+
+    task test_strobes();
+      mts_frame fra;
+      mts_frame frb;
+      mts_frame frc;
+
+      set_config(2, 2, 32'hFFFF_FFFF);
+      fra = random_frame("strobe frame A", 2, 2, 32'hFFFF_FFFF, 0, 0);
+      frb = random_frame("strobe frame B", 2, 2, 32'hFFFF_FFFF, 0, 0);
+      frc = random_frame("strobe frame C", 2, 2, 32'hFFFF_FFFF, 1, 1);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      // frame A: early strobe, strobe right after the last sample, idle gap
+      begin_frame(fra);
+      fire_firing(fra, 0, 1, 1);
+      wait_taken(fra.fseq0, 0, 600, 10000.0);
+      fire_firing(fra, 1, 1, 0);
+      wait_ns(1500.0);
+      status_expect(1, 1, 1, 0, "pending strobe in firing 0");
+      wait_firing_taken(fra.fseq0 + 1, 20000.0);
+      fire_firing(fra, 2, 1, 0);
+      wait_ns(1500.0);
+      status_firing_expect(2, "inside firing 2");
+      wait_firing_taken(fra.fseq0 + 2, 20000.0);
+      wait_ns(1200.0);
+      status_expect(1, 0, 0, 0, "idle gap before firing 3");
+      apb_expect(A_ERR_STROBE, 32'h0000_0002, "two overruns");
+      wait_ns(800.0);
+      fire_firing(fra, 3, 1, 1);
+      wait_firing_taken(fra.fseq0 + 3, 20000.0);
+      wait_frame_done(fra, 20000.0);
+
+      // frame B: firing 0 in the first cycle after the last beat, then a double strobe
+      begin_frame(frb);
+      fire_firing(frb, 0, 1, 1);
+      if (strobe_cyc != last_beat_cyc + 1) fail("strobe not in the cycle after the last beat");
+      wait_taken(frb.fseq0, 1, 500, 10000.0);
+      fire_firing(frb, 1, 1, 0);
+      ticks(30);
+      strobe(0, 0, "dropped strobe");
+      fires_issued--;
+      wait_firing_taken(frb.fseq0, 20000.0);
+      wait_ns(500.0);
+      strobe(0, 0, "strobe while unaligned");
+      wait_ns(1200.0);
+      status_expect(0, 0, 0, 1, "unaligned");
+      apb_expect(A_ERR_STROBE, 32'h0001_0003, "three overruns and one drop");
+      if (taken(frb.fseq0 + 1, 0) + taken(frb.fseq0 + 1, 1) + taken(frb.fseq0 + 1, 2) + taken(frb.fseq0 + 1, 3) != 0)
+        fail("samples taken while unaligned");
+
+      // realign; the next strobe is firing 0
+      flush_streams();
+      exp_frames.delete();
+      fires_issued = 0;
+      next_fseq = 0;
+      apb_wr(A_CMD, 32'h0000_0001);
+      cmd_wait_done("REALIGN");
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 1, "realigned");
+      play_frame(frc, 1000.0, 1);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 2, "after frame C");
+      apb_expect(A_ERR_STROBE, 32'h0001_0003, "counters after frame C");
+      apb_wr(A_CMD, 32'h0000_0002);
+      cmd_wait_done("CLEAR_ERR");
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0, "counters after CLEAR_ERR");
+    endtask
+
+    task test_enables();
+      mts_frame fr1;
+      mts_frame fr2;
+      logic [31:0] en1 = 32'h00F3_7EDB;
+      logic [31:0] en2 = 32'hFFBC_FF7E;
+
+      set_config(1, 0, en1);
+      fr1 = random_frame("enables frame 1", 1, 0, en1, 1, 0);
+      fr2 = random_frame("enables frame 2", 3, 2, en2, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      begin_frame(fr1);
+      fork
+        run_frame(fr1, 300.0, 1);
+        begin
+          wait_taken(fr1.fseq0 + 1, 3, 900, 20000.0);
+          set_config(3, 2, en2);
+          // firing 0 of frame 2 during the read-out: pending until the last beat
+          wait_beats(3000, 40000.0);
+          begin_frame(fr2);
+          fire_firing(fr2, 0, 1, 0);
+        end
+      join
+      run_frame(fr2, 300.0, 1, 1);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 2, "after two frames");
+      apb_expect(A_ERR_STROBE, 32'h0000_0001, "strobe during the read-out");
+    endtask
+
+    task test_scales();
+      int sc [4] = '{0, 1, 2, 3};
+      int sr [4] = '{2, 0, 3, 1};
+      mts_frame fr [4];
+      int errs;
+
+      for (int i = 0; i < 4; i++) begin
+        fr[i] = new_frame($sformatf("scale frame %0d (corr %0d, readout %0d)", i, sc[i], sr[i]),
+                          sc[i], sr[i], 32'hFFFF_FFFF);
+        fr[i].fill_patterns(rng, i);
+        fr[i].make_items(rng, i % 2, 0, 0.0, 0.0);
+      end
+      errs = fr[0].code_selftest();
+      if (errs != 0) fail($sformatf("code construction self-test: %0d mismatches", errs));
+      set_config(sc[0], sr[0], 32'hFFFF_FFFF);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      for (int i = 0; i < 4; i++) begin
+        begin_frame(fr[i]);
+        fork
+          run_frame(fr[i], 150.0, 1);
+          if (i < 3) begin
+            wait_taken(fr[i].fseq0 + 1, 0, 100, 20000.0);
+            set_config(sc[i + 1], sr[i + 1], 32'hFFFF_FFFF);
+          end
+        join
+        note($sformatf("%s: %0d saturated terms, %0d exactly cancelled terms", fr[i].name, fr[i].saturated,
+                       fr[i].exact_zero_terms));
+        if (fr[i].bound_misses != 0)
+          fail($sformatf("%s: %0d terms beyond the 2 LSB rounding bound", fr[i].name, fr[i].bound_misses));
+        if (sc[i] == 0 && fr[i].saturated == 0) fail("no saturation at correlator scale 0");
+      end
+      // full-scale echo: 32752 in one firing, 4094 at scale 3, 16376 after four
+      if (fr[3].acc_i[0][0][3][15] != 16376) fail("scale 3 full-scale echo does not peak at 16376");
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 4, "after four frames");
+    endtask
+
+    task test_order();
+      mts_frame fr1;
+      mts_frame fr2;
+
+      set_config(2, 1, 32'hFFFF_FFFF);
+      fr1 = random_frame("frame with order errors", 2, 1, 32'hFFFF_FFFF, 0, 0);
+      fr1.check_data = 0;
+      fr2 = random_frame("frame after order errors", 2, 1, 32'hFFFF_FFFF, 1, 0);
+
+      // stream 3, firing 0: channels 0 and 1 send all 256 samples first (510
+      // violations, so the counter saturates)
+      make_order_items(fr1, 0, 3, "runaway");
+      // stream 0, firing 2: a 257th sample of channel 6
+      make_order_items(fr1, 2, 0, "extra");
+      // stream 1, firing 3: channel 2 one range ahead of channel 5
+      make_order_items(fr1, 3, 1, "ahead");
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      play_frame(fr1, 300.0, 0);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'hFF00_0101, "order violations");
+      play_frame(fr2, 300.0, 1);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'hFF00_0101, "order violations after a clean frame");
+      status_expect(1, 0, 0, 2, "after two frames");
+      apb_wr(A_CMD, 32'h0000_0002);
+      cmd_wait_done("CLEAR_ERR");
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'h0, "ERR_ORDER after CLEAR_ERR");
+    endtask
+
+    function void make_order_items(mts_frame fr, int f, int p, string kind);
+      int cnt [CHANNELS] = '{default: 0};
+      fr.items[f][p].delete();
+      if (kind == "runaway") begin
+        for (int c = 0; c < 2; c++)
+          for (int r = 0; r < fr.n_ranges; r++) push_order_item(fr, f, p, c, cnt);
+        for (int r = 0; r < fr.n_ranges; r++)
+          for (int c = 2; c < fr.n_channels; c++) push_order_item(fr, f, p, c, cnt);
+      end else if (kind == "extra") begin
+        for (int r = 0; r < fr.n_ranges; r++)
+          for (int c = 0; c < fr.n_channels; c++) begin
+            push_order_item(fr, f, p, c, cnt);
+            if (r == fr.n_ranges - 1 && c == 6) push_order_item(fr, f, p, c, cnt);
+          end
+      end else begin
+        for (int r = 0; r < fr.n_ranges; r++)
+          for (int c = 0; c < fr.n_channels; c++) begin
+            if (r == 101 && c == 2) continue;
+            if (r == 100 && c == 5) continue;
+            push_order_item(fr, f, p, c, cnt);
+            if (r == 100 && c == 2) push_order_item(fr, f, p, 2, cnt);
+            if (r == 100 && c == 7) push_order_item(fr, f, p, 5, cnt);
+          end
+      end
+    endfunction
+
+    function void push_order_item(mts_frame fr, int f, int p, int c, ref int cnt [CHANNELS]);
+      smp_item_t it;
+      it.chan = c[2:0];
+      it.data = (cnt[c] < RANGES) ? fr.x[p][c][f][cnt[c]] : pack_sample(1234, -1234);
+      it.gap = 0;
+      it.release_ns = 0.0;
+      it.fseq = f;
+      cnt[c]++;
+      fr.items[f][p].push_back(it);
+    endfunction
+
+    task test_config_idle();
+      mts_frame fr1;
+      mts_frame fr2;
+      logic [31:0] v;
+      logic [11:0] unmapped [7] = '{12'h01C, 12'h020, 12'h100, 12'h3FC, 12'h500, 12'h800, 12'hFFC};
+
+      // map and reset values
+      apb_expect(A_ID, ID_VALUE, "ID");
+      apb_expect(A_CTRL, 32'h0000_0003, "CTRL reset value");
+      apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN reset value");
+      apb_expect(A_CMD, 32'h0, "CMD reset value");
+      apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE reset value");
+      apb_expect(A_ERR_ORDER, 32'h0, "ERR_ORDER reset value");
+      status_expect(-1, 0, 0, 0, "STATUS after reset");
+      apb_expect(12'h007, 32'h0000_0003, "CTRL through address bits [1:0]");
+      foreach (unmapped[i]) begin
+        apb_rd(unmapped[i], v, 1);
+        apb_wr(unmapped[i], 32'hFFFF_FFFF, 1);
+      end
+      apb_wr(A_ID, 32'h0, 1);
+      apb_wr(A_STATUS, 32'hFFFF_FFFF, 1);
+      apb_wr(A_ERR_STROBE, 32'hFFFF_FFFF, 1);
+      apb_wr(A_ERR_ORDER, 32'hFFFF_FFFF, 1);
+      apb_expect(A_ID, ID_VALUE, "ID after a write");
+      apb_expect(A_CTRL, 32'h0000_0003, "CTRL after writes elsewhere");
+      apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after writes elsewhere");
+      apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after a write");
+      apb_wr(A_COEF, 32'h0123_4567);
+      apb_wr(A_COEF + 12'h0FC, 32'hFFFF_FFFF);
+      apb_wr(A_COEF + 12'h081, 32'hA5A5_A5A5);
+      apb_expect(A_COEF, 32'h0, "COEF first word");
+      apb_expect(A_COEF + 12'h0FC, 32'h0, "COEF last word");
+      apb_expect(A_COEF + 12'h080, 32'h0, "COEF middle word");
+      apb_wr(A_CTRL, 32'hFFFF_FFFF);
+      apb_expect(A_CTRL, 32'h0000_0033, "CTRL reserved bits");
+      apb_wr(A_CTRL, 32'h0000_00CE);
+      apb_expect(A_CTRL, 32'h0000_0002, "CTRL reserved bits");
+      apb_wr(A_CMD, 32'hFFFF_FFFC);
+      apb_expect(A_CMD, 32'h0, "CMD reserved bits");
+
+      // configuration written while idle, the second write of a pair wins
+      fr1 = random_frame("idle-configured frame 1", 0, 3, 32'h7FFF_FFFE, 1, 1);
+      fr2 = random_frame("idle-configured frame 2", 2, 1, 32'hFFFF_BDFF, 0, 0);
+      apb_wr(A_CTRL, 32'h0000_0011);
+      apb_wr(A_CTRL, 32'h0000_0030);
+      apb_wr(A_CHAN_EN, 32'h0000_FFFF);
+      apb_wr(A_CHAN_EN, 32'h7FFF_FFFE);
+      apb_expect(A_CTRL, 32'h0000_0030, "CTRL after two writes");
+      apb_expect(A_CHAN_EN, 32'h7FFF_FFFE, "CHAN_EN after two writes");
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      // frame 1 with one early strobe for the error counter
+      begin_frame(fr1);
+      fire_firing(fr1, 0, 1, 1);
+      wait_firing_taken(fr1.fseq0, 20000.0);
+      wait_ns(300.0);
+      fire_firing(fr1, 1, 1, 1);
+      wait_taken(fr1.fseq0 + 1, 0, 200, 10000.0);
+      fire_firing(fr1, 2, 1, 0);
+      wait_firing_taken(fr1.fseq0 + 2, 20000.0);
+      wait_ns(300.0);
+      fire_firing(fr1, 3, 1, 1);
+      wait_firing_taken(fr1.fseq0 + 3, 20000.0);
+      wait_frame_done(fr1, 20000.0);
+
+      wait_ns(1000.0);
+      set_config(2, 1, 32'hFFFF_BDFF);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0000_0001, "one overrun");
+      status_expect(1, 0, 0, 1, "idle after frame 1");
+      apb_wr(A_CMD, 32'h0000_0002);
+      cmd_wait_done("CLEAR_ERR");
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after CLEAR_ERR");
+      status_expect(1, 0, 0, 1, "FRAMES survives CLEAR_ERR");
+      wait_until_ns(apb_last_write_ns + 2000.0);
+      play_frame(fr2, 300.0, 1);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 2, "after frame 2");
+    endtask
+
+    // ---------------------------------------------------------------------
+
+    task run();
+      build_codes();
+      power_on_reset();
+      case (test_name)
+        "workload":     test_workload();
+        "random_order": test_random_order();
+        "link_hold":    test_link_hold();
+        "core_reset":   test_core_reset();
+        "apb_reset":    test_apb_reset();
+        "strobes":      test_strobes();
+        "enables":      test_enables();
+        "scales":       test_scales();
+        "order":        test_order();
+        "config_idle":  test_config_idle();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      ticks(10);
+      if (exp_frames.size() != 0) fail($sformatf("%0d frames still expected at the end", exp_frames.size()));
+      for (int p = 0; p < 4; p++)
+        if (sq[p].size() != 0 || s_busy[p]) fail($sformatf("stream %0d still has samples at the end", p));
+      finish_run();
+    endtask
+  endclass
+
+  // =======================================================================
+
+  mts_bench bench;
+
+  initial begin
+    real half;
+    bench = new();
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("seed=%d", bench.seed));
+    void'($value$plusargs("period_ns=%f", bench.period_ns));
+    bench.rng = new(bench.seed);
+    half = bench.period_ns / 2.0;
+    fork
+      bench.run();
+      forever begin
+        #(half);
+        cyc = cyc + 1;
+        clk = 1'b1;
+        #(half);
+        clk = 1'b0;
+      end
+      begin
+        #(PCLK_PHASE);
+        forever begin
+          pclk = 1'b1;
+          #(PCLK_HALF);
+          pclk = 1'b0;
+          #(PCLK_HALF);
+        end
+      end
+      begin
+        #(WATCHDOG_NS);
+        bench.fatal("watchdog: the run did not finish");
+      end
+    join
+  end
+
+  // monitors see the values from before the edge
+  always @(posedge clk) if (bench != null) bench.on_clk_edge();
+  always @(posedge pclk) if (bench != null) bench.on_pclk_edge();
+
+  // stimulus changes just after the edge
+  always @(posedge clk) begin
+    #(DRIVE);
+    if (bench != null) begin
+      bench.drive_streams();
+      bench.drive_link();
+      smp_valid = bench.o_smp_valid;
+      smp_chan = bench.o_smp_chan;
+      smp_data = bench.o_smp_data;
+      bf_ready = bench.o_bf_ready;
+      fire = bench.o_fire;
+    end
+  end
+
+  always @(posedge pclk) begin
+    #(APB_DRIVE);
+    if (bench != null) begin
+      apb_sel = bench.o_apb_sel;
+      apb_enable = bench.o_apb_enable;
+      apb_write = bench.o_apb_write;
+      apb_addr = bench.o_apb_addr;
+      apb_wdata = bench.o_apb_wdata;
+    end
+  end
+
+  // resets change between edges: rst_n falls at 0.37 and rises at 0.61 of
+  // a cycle, preset_n falls 3 ns and rises 4.4 ns after a pclk edge
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (bench != null) begin
+      #(0.37 * bench.period_ns);
+      if (bench.o_rst_n === 1'b0 && rst_n !== 1'b0) rst_n = 1'b0;
+      #(0.24 * bench.period_ns);
+      if (bench.o_rst_n === 1'b1 && rst_n !== 1'b1) rst_n = 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (bench != null) begin
+      #(3.0);
+      if (bench.o_preset_n === 1'b0 && preset_n !== 1'b0) preset_n = 1'b0;
+      #(1.4);
+      if (bench.o_preset_n === 1'b1 && preset_n !== 1'b1) preset_n = 1'b1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (smp_ready !== 4'b0000) bench.fail($sformatf("smp_ready = %b did not fall with rst_n", smp_ready));
+    if (bf_valid !== 1'b0) bench.fail("bf_valid did not fall with rst_n");
+  end
+
+  always @(negedge preset_n) begin
+    #0.01;
+    if (apb_ready !== 1'b0) bench.fail("apb_ready did not fall with preset_n");
+  end
+
+  // protocol assertions
+  for (genvar p = 0; p < 4; p++) begin : g_stream_rules
+    a_one_in_two: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (smp_valid[p] && smp_ready[p]) |=> !(smp_valid[p] && smp_ready[p]))
+      else bench.fail($sformatf("stream %0d took samples in two consecutive cycles", p));
+  end
+
+  a_beat_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (bf_valid && !bf_ready) |=> (bf_valid && $stable(bf_data) && $stable(bf_last)))
+    else bench.fail("link beat dropped or changed while bf_ready was low");
+
+endmodule
