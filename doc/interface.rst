@@ -179,7 +179,11 @@ Bits that are not listed read zero and ignore writes. ``CTRL`` bits [7:6] and
 [3:2] are reserved. The counters in ``ERR_STROBE`` and ``ERR_ORDER`` saturate at
 their largest value and are cleared by a core reset or by ``CMD.CLEAR_ERR``.
 ``FRAMES`` counts completed frames modulo 256 and is cleared by a core reset
-only. ``STATUS.FIRING`` holds the index of the last firing started.
+only. ``STATUS.FIRING`` is the index of the open firing, and with no firing
+open the index that the next strobe starts. ``STATUS.ALIGNED`` is 1 after a
+core reset, so ``STATUS`` reads 0x00000001 once the copy has been refreshed.
+``STATUS.CONFIG_BUSY`` is 1 from a write of ``CTRL`` or ``CHAN_EN``, or from
+either reset, until the core side has taken the configuration.
 
 ``STATUS`` (other than ``CONFIG_BUSY``), ``ERR_STROBE`` and ``ERR_ORDER`` are
 copies of core-side state that are refreshed continuously, so a read may be up

@@ -326,7 +326,8 @@ class Sequencer:
         self.order[partition] = min(self.order[partition] + count, ORDER_MAX)
 
     def status(self):
-        return (int(self.aligned) | int(self.open) << 1 | self.firing << 2
+        shown = self.firing if self.open else self.next_firing
+        return (int(self.aligned) | int(self.open) << 1 | shown << 2
                 | int(self.pending) << 4 | int(self.config_busy) << 5 | self.frames << 8)
 
     def err_strobe(self):

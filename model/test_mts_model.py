@@ -283,7 +283,7 @@ def test_strobes_in_a_clean_frame():
     assert sequencer.started == [0, 1, 2, 3, 0, 1, 2, 3, 0]
     assert sequencer.frames == 2
     assert sequencer.err_strobe() == 0
-    assert sequencer.status() == 0x0201
+    assert sequencer.status() == 0x0205
 
 
 def test_strobe_while_open_is_pending_and_counted():
