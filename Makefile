@@ -1,0 +1,330 @@
+# Troilite-MTS implementation
+#
+#   make synth-part floorplan-part place-part views-part check-part picture-part cts-part
+#   make ci-part equiv-part grt-part route-part eco-part final-part
+#   make synth-top floorplan-top place-top picture-top
+#   make check-test
+#
+# A stage reruns when the content of its inputs changes: each has a stamp file holding a
+# hash of its input files and settings, rewritten only when that hash moves.
+
+PROJECT_ROOT := $(abspath .)
+BUILD := $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+export PROJECT_ROOT FLOW_HOME NUM_CORES
+
+include tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.PHONY: FORCE
+FORCE:
+
+# Stamp of inputs: $(1) files, $(2) settings
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; cat $(1) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# The stock flow, with its results under build/LEVEL: $(1) level, $(2) targets and settings
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	    FLOW_VARIANT=base $(ORFS_TOOLS) NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2)
+endef
+
+# Report of a stage: $(1) level, $(2) stage, $(3) DEF, $(4) log
+define report
+	@mkdir -p $(BUILD)/$(1)/reports
+	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=$(2)_report \
+	    REPORT_STAGE=$(2) PLACED_DEF=$(3) PLACED_REPORTS=$(BUILD)/$(1)/reports) > $(4) 2>&1 \
+	    || { tail -30 $(4); exit 1; }
+endef
+
+# Picture of a DEF: $(1) DEF, $(2) PNG, $(3) macro LEFs
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3)" \
+	    $(IMAGE_EXE) -exit -no_init flow/common/picture.tcl > $(2:.png=.log) 2>&1
+endef
+
+# The platform's list, and flops without a scan twin, latches and asynchronous flops
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON_FLOW := $(wildcard flow/common/*.tcl)
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# mts_part
+PART_BUILD := $(BUILD)/mts_part
+PART_RESULTS := $(PART_BUILD)/results/asap7/mts_part/base
+PART_LOGS := $(PART_BUILD)/logs/asap7/mts_part/base
+PART_REPORTS := $(PART_BUILD)/reports
+PART_STAMPS := $(PART_BUILD)/stamps
+PART_VIEWS := $(PART_BUILD)/views
+PART_FINAL := $(PART_BUILD)/final
+PART_SOURCES := $(sort $(wildcard rtl/mts_part*.sv)) rtl/mts_icg.sv rtl/mts_sram_256x128.sv
+export PART_BUILD PART_VIEWS
+
+# Inputs of each stage beside the database before it
+PART_SETUP := flow/mts_part/config.mk flow/mts_part/outline.mk constraints/mts_part.sdc tools/flow.mk
+PART_FLOORPLAN_FLOW := $(PART_SETUP) flow/mts_part/floorplan.tcl flow/mts_part/pdn.tcl flow/common/scan_swap.tcl
+PART_GPLACE_FLOW := $(PART_SETUP) flow/mts_part/pins.tcl flow/common/scan_stitch.tcl
+PART_CTS_FLOW := $(PART_SETUP) flow/common/pre_cts.tcl flow/common/post_cts.tcl
+PART_CI_FLOW := $(PART_SETUP) flow/common/check_constraints.tcl flow/common/check_layout.tcl
+PART_MACRO_LEF := $(ASAP7_LEF)/fakeram_256x128.lef
+
+# A step of the flow run as a script of its own: $(1) script, $(2) log name, $(3) settings
+define part_run
+	$(call orfs,mts_part,run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)) \
+	    > /dev/null 2>&1 || { tail -30 $(PART_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth-part floorplan-part place-part views-part check-part picture-part cts-part check-test \
+        ci-part equiv-part grt-part route-part eco-part final-part
+synth-part: $(PART_BUILD)/synth/mts_part.v
+floorplan-part: $(PART_RESULTS)/2_floorplan.odb
+place-part: $(PART_REPORTS)/placed_timing.txt
+views-part: $(PART_VIEWS)/mts_part.lef
+check-part: $(PART_REPORTS)/floorplan_check.txt
+picture-part: $(PART_BUILD)/placed.png
+cts-part: $(PART_REPORTS)/4_cts_timing.txt
+ci-part: $(PART_BUILD)/ci/checks.txt
+equiv-part: $(PART_BUILD)/equiv/equiv.txt
+grt-part: $(PART_REPORTS)/5_1_grt_timing.txt
+route-part: $(PART_RESULTS)/5_2_route.odb
+eco-part: $(PART_RESULTS)/5_4_eco.odb
+final-part: $(PART_REPORTS)/final_timing.txt
+
+# Synthesis
+# Constraints that name nothing fail the run, and the netlist goes with it.
+$(PART_STAMPS)/synth: FORCE
+	$(call stamp,$(PART_SOURCES) tools/synth.tcl constraints/mts_part.sdc,$(SYNTH_EXE) $(NUM_CORES))
+
+$(PART_BUILD)/synth/mts_part.v: $(PART_STAMPS)/synth
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MACRO_LIBS=$(ASAP7_NLDM)/fakeram_256x128.lib \
+	    $(SYNTH_CMD) mts_part $(@D) constraints/mts_part.sdc $(PART_SOURCES) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	$(call synth_sdc_check,$(@D)/synth.log) || { rm -f $@; exit 1; }
+	@grep -E "FLOW-040" $(@D)/synth.log
+
+# Floorplan, grid and scan swap
+$(PART_STAMPS)/floorplan: FORCE $(PART_BUILD)/synth/mts_part.v
+	$(call stamp,$(PART_BUILD)/synth/mts_part.v $(PART_FLOORPLAN_FLOW),$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan
+	@mkdir -p $(PART_RESULTS)
+	cp $(PART_BUILD)/synth/mts_part.v $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/mts_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(call orfs,mts_part,do-1_synth do-floorplan)
+
+# Global placement, pins and scan stitch
+$(PART_STAMPS)/gplace: FORCE $(PART_RESULTS)/2_floorplan.odb
+	$(call stamp,$(PART_RESULTS)/2_floorplan.odb $(PART_GPLACE_FLOW),$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/gplace
+	$(call orfs,mts_part,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Placement repair and legalization
+$(PART_STAMPS)/place: FORCE $(PART_RESULTS)/3_3_place_gp.odb
+	$(call stamp,$(PART_RESULTS)/3_3_place_gp.odb $(PART_SETUP),$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/3_place.odb: $(PART_STAMPS)/place
+	$(call orfs,mts_part,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(PART_STAMPS)/placed: FORCE $(PART_RESULTS)/3_place.odb
+	$(call stamp,$(PART_RESULTS)/3_place.odb $(PART_SETUP) flow/common/report_placed.tcl,$(DONT_USE_CELLS))
+
+$(PART_REPORTS)/placed_timing.txt: $(PART_STAMPS)/placed
+	$(call report,mts_part,3_place,$(PART_BUILD)/placed.def,$(PART_REPORTS)/placed.log)
+	@cat $@
+
+$(PART_BUILD)/placed.def: $(PART_REPORTS)/placed_timing.txt
+
+# CI: constraints of every mode, macros and supplies after global placement
+# Each mode's constraints must leave no endpoint untimed and name nothing that is missing.
+$(PART_STAMPS)/ci: FORCE $(PART_RESULTS)/3_3_place_gp.odb
+	$(call stamp,$(PART_RESULTS)/3_3_place_gp.odb $(PART_CI_FLOW),)
+
+$(PART_BUILD)/ci/checks.txt: $(PART_STAMPS)/ci
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	for mode in func shift flow; do \
+	    $(call part_run,flow/common/check_constraints.tcl,ci_constraints_$$mode, \
+	        CHECK_MODE=$$mode CHECK_STAGE=3_3_place_gp CHECK_REPORTS=$(@D)); \
+	    $(call pnr_sdc_check,$(PART_LOGS)/ci_constraints_$$mode.log); \
+	done
+	$(call part_run,flow/common/check_layout.tcl,ci_layout,CHECK_STAGE=3_3_place_gp CHECK_REPORTS=$(@D))
+	{ for mode in func shift flow; do echo "$$mode: check_setup clean, every constraint matched"; done; \
+	  cat $(@D)/layout.txt; } > $@.new
+	mv $@.new $@
+	@cat $@
+
+# Equivalence of the placed and stitched netlist with the RTL
+$(PART_STAMPS)/equiv: FORCE $(PART_RESULTS)/3_3_place_gp.odb $(PART_BUILD)/synth/mts_part.v
+	$(call stamp,$(PART_RESULTS)/3_3_place_gp.odb $(PART_BUILD)/synth/mts_part.v $(PART_SOURCES) \
+	    flow/common/netlist.tcl tools/equiv.sh tools/flow.mk,$(DONT_USE_CELLS))
+
+$(PART_BUILD)/equiv/equiv.txt: $(PART_STAMPS)/equiv
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/inputs
+	$(call part_run,flow/common/netlist.tcl,equiv_netlist, \
+	    NETLIST_STAGE=3_3_place_gp NETLIST_DIR=$(@D)/inputs NETLIST_REMOVE_PORTS='scan_out*')
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MACRO_LIBS=$(ASAP7_NLDM)/fakeram_256x128.lib \
+	    EQUIV_CLOCKS=clk EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0' \
+	    $(EQUIV_CMD) mts_part $(@D) $(@D)/inputs/mts_part_functional.v $(PART_BUILD)/synth \
+	    $(PART_SOURCES) > $(@D)/equiv.log 2>&1 || { tail -20 $(@D)/equiv.log; exit 1; }
+	grep -E "^(== |Verdict: )" $(@D)/equiv.log > $@
+	@cat $@
+
+# Floorplan and scan rules
+$(PART_STAMPS)/check: FORCE $(PART_BUILD)/placed.def
+	$(call stamp,$(PART_BUILD)/placed.def scripts/check_floorplan.py $(PART_SETUP),)
+
+$(PART_REPORTS)/floorplan_check.txt: $(PART_STAMPS)/check
+	python3 scripts/check_floorplan.py flow/mts_part $(PART_BUILD)/placed.def $(CELL_LEFS) \
+	    $(PART_MACRO_LEF) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+check-test: $(PART_BUILD)/placed.def
+	bash scripts/test_check_floorplan.sh $<
+
+$(PART_BUILD)/placed.png: $(PART_STAMPS)/check
+	$(call picture,$(PART_BUILD)/placed.def,$@,$(PART_MACRO_LEF))
+
+# Clock tree, with timing repair after it
+$(PART_STAMPS)/cts: FORCE $(PART_RESULTS)/3_place.odb
+	$(call stamp,$(PART_RESULTS)/3_place.odb $(PART_CTS_FLOW),$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/4_cts.odb: $(PART_STAMPS)/cts
+	$(call orfs,mts_part,do-cts)
+
+$(PART_REPORTS)/4_cts_timing.txt: $(PART_RESULTS)/4_cts.odb
+	$(call report,mts_part,4_cts,$(PART_BUILD)/cts.def,$(PART_REPORTS)/cts.log)
+	@cat $@
+
+# Global route and its repair
+# Detailed routing starts only from a global route without overflow whose timing is within
+# the gate of flow/common/report_grt.tcl.
+$(PART_STAMPS)/grt: FORCE $(PART_RESULTS)/4_cts.odb
+	$(call stamp,$(PART_RESULTS)/4_cts.odb $(PART_SETUP) flow/mts_part/grt.tcl,$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/grt
+	rm -f $(PART_BUILD)/reports/asap7/mts_part/base/congestion*.rpt
+	$(call orfs,mts_part,do-5_1_grt)
+
+$(PART_STAMPS)/grt_report: FORCE $(PART_RESULTS)/5_1_grt.odb
+	$(call stamp,$(PART_RESULTS)/5_1_grt.odb $(PART_SETUP) flow/common/report_grt.tcl,)
+
+$(PART_REPORTS)/5_1_grt_timing.txt: $(PART_STAMPS)/grt_report
+	$(call part_run,flow/common/report_grt.tcl,5_1_grt_report,GRT_REPORTS=$(PART_REPORTS))
+	@cat $@
+
+# Detailed route
+$(PART_STAMPS)/route: FORCE $(PART_REPORTS)/5_1_grt_timing.txt
+	$(call stamp,$(PART_RESULTS)/5_1_grt.odb $(PART_SETUP),$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/5_2_route.odb: $(PART_STAMPS)/route
+	$(call orfs,mts_part,do-5_2_route)
+
+# ECO on the routed database
+$(PART_STAMPS)/eco: FORCE $(PART_RESULTS)/5_2_route.odb
+	$(call stamp,$(PART_RESULTS)/5_2_route.odb $(PART_SETUP) flow/common/eco.tcl,$(DONT_USE_CELLS))
+
+$(PART_RESULTS)/5_4_eco.odb: $(PART_STAMPS)/eco
+	$(call part_run,flow/common/eco.tcl,5_4_eco,ECO_REPORTS=$(PART_REPORTS))
+
+# Fill, final database, GDS and the DEF for sign-off
+$(PART_STAMPS)/final: FORCE $(PART_RESULTS)/5_4_eco.odb
+	$(call stamp,$(PART_RESULTS)/5_4_eco.odb $(PART_SETUP) flow/common/fill.tcl flow/common/final.tcl,)
+
+$(PART_FINAL)/mts_part.def: $(PART_STAMPS)/final
+	$(call part_run,flow/common/fill.tcl,5_5_fill,)
+	$(call orfs,mts_part,do-5_route.sdc do-finish do-gds)
+	@mkdir -p $(@D)
+	cp $(PART_RESULTS)/6_final.gds $(@D)/mts_part.gds
+	$(call part_run,flow/common/final.tcl,6_final_def,FINAL_DEF=$@.new FINAL_REPORTS=$(PART_REPORTS))
+	mv $@.new $@
+
+$(PART_FINAL)/mts_part.gds: $(PART_FINAL)/mts_part.def
+
+$(PART_REPORTS)/final_timing.txt: $(PART_FINAL)/mts_part.def
+	@cat $@
+
+# Abstract and timing views of the routed partition for the top, one corner a session
+# The slow session also writes the abstract, so it runs last and the LEF stands for all three.
+$(PART_STAMPS)/views: FORCE $(PART_FINAL)/mts_part.def
+	$(call stamp,$(PART_RESULTS)/6_final.odb $(PART_SETUP) flow/common/views.tcl,)
+
+$(PART_VIEWS)/mts_part.lef: $(PART_STAMPS)/views
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	for corner in typical fast slow; do \
+	    $(call part_run,flow/common/views.tcl,views_$$corner, \
+	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D)); \
+	done
+
+# troilite_mts
+TOP_BUILD := $(BUILD)/troilite_mts
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/troilite_mts/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_SOURCES := $(RTL)
+TOP_FLOW := $(wildcard flow/troilite_mts/*) $(COMMON_FLOW) constraints/troilite_mts.sdc tools/flow.mk
+TOP_MACROS := $(PART_VIEWS)/mts_part.lef $(PART_VIEWS)/mts_part_slow.lib $(PART_VIEWS)/mts_part_fast.lib
+export TOP_BUILD
+
+.PHONY: synth-top floorplan-top place-top picture-top
+synth-top: $(TOP_BUILD)/synth/troilite_mts.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_BUILD)/reports/placed_timing.txt
+picture-top: $(TOP_BUILD)/placed.png
+
+# Synthesis, with the partitions as black boxes
+$(TOP_STAMPS)/synth: FORCE $(PART_VIEWS)/mts_part.lef
+	$(call stamp,$(TOP_SOURCES) tools/synth.tcl constraints/troilite_mts.sdc $(PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
+
+$(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) BLACKBOXES=mts_part \
+	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_VIEWS)/mts_part_slow.lib" \
+	    $(SYNTH_CMD) troilite_mts $(@D) constraints/troilite_mts.sdc $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(@D)/synth.log
+
+# Floorplan, grid and scan swap
+$(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth/troilite_mts.v
+	$(call stamp,$(TOP_BUILD)/synth/troilite_mts.v $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth/troilite_mts.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/troilite_mts.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,troilite_mts,do-1_synth do-floorplan)
+
+# Placement
+$(TOP_STAMPS)/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(call orfs,troilite_mts,do-place)
+
+$(TOP_STAMPS)/placed: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+
+$(TOP_BUILD)/reports/placed_timing.txt: $(TOP_STAMPS)/placed
+	$(call report,troilite_mts,3_place,$(TOP_BUILD)/placed.def,$(TOP_BUILD)/reports/placed.log)
+	@cat $@
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/reports/placed_timing.txt
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
+	$(call picture,$<,$@,$(ASAP7_LEF)/fakeram7_64x256.lef $(PART_VIEWS)/mts_part.lef)

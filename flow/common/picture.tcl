@@ -1,0 +1,6 @@
+# Picture of a placed level: PICTURE_LEFS, PICTURE_DEF, PICTURE_PNG
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -width 2000 $::env(PICTURE_PNG)

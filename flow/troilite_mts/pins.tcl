@@ -1,0 +1,40 @@
+# troilite_mts pins: samples under their partition's sample pins, link north, the rest west
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+set link {}
+set west {}
+set streams [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[regexp {^smp([0-3])_} $name -> stream]} {
+        dict lappend streams $stream $name
+    } elseif {[string match bf_* $name]} {
+        lappend link $name
+    } else {
+        lappend west $name
+    }
+}
+
+# Each stream goes to the south edge right under the sample pins of its partition.
+dict for {stream names} $streams {
+    set partition [$block findInst u_part$stream]
+    set low {}
+    set high {}
+    foreach iterm [$partition getITerms] {
+        if {![string match smp_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+    }
+    set left [expr {[tcl::mathfunc::min {*}$low] / $dbu - 1.0}]
+    set right [expr {[tcl::mathfunc::max {*}$high] / $dbu + 1.0}]
+    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $left]-[format %.3f $right]
+}
+set_io_pin_constraint -pin_names $link -region top:*
+set_io_pin_constraint -pin_names $west -region left:*
