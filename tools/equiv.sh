@@ -2,13 +2,6 @@
 # eqcheck of a layout netlist against the RTL: equiv.sh TOP OUT_DIR NETLIST SYNTH_DIR SOURCES..
 # Environment: FLOW_HOME, VT_LIST, MACRO_LIBS, NUM_CORES, EQUIV_CLOCKS, EQUIV_REMOVE_PORTS,
 # EQUIV_CONSTANTS (a YAML map body, such as "scan_en: 0").
-#
-# Two proofs that chain. The RTL's reference (gatesyn ref) against the synthesized netlist,
-# guided by gatesyn's stages; then the synthesized netlist against the layout netlist,
-# register by register. eqcheck finds no relation between the RTL and a netlist of scan
-# flops in one step, and its control rule reads the stitched chains, which cross the gated
-# branches of the clock, as pulses even with the scan enable held; that rule stays on in
-# the first proof, which holds every clock gate.
 set -euo pipefail
 top=$1
 out=$2
@@ -76,6 +69,11 @@ for port in ports:
 open(target, "w").write(text)
 EOF
 
+# Two proofs that chain: the RTL against the synthesized netlist, guided by gatesyn's
+# stages, then that netlist against the layout's, register by register. eqcheck finds no
+# relation between the RTL and a netlist of scan flops in one step. Its control rule reads
+# the stitched chains, which cross the gated branches of the clock, as pulses although the
+# scan enable holds them off, so the rule is off in the second proof only.
 cat > "$out/rtl_synthesis.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
