@@ -34,16 +34,18 @@ verdict() {
 
 mkdir -p "$build"
 files=$(design_files) || { echo "0 passed, 1 failed"; exit 1; }
-printf '%s\n' $files "${bench_files[@]}" > "$build/files.f"
 
 if [ "${1:-}" = "--four-state" ]; then
   test=${2:?usage: tb/run.sh --four-state TEST}
   # The four-state simulator is named by FOUR_STATE_SIM or by a tools/ hook.
+  # Each test keeps its own file list, so that several can run side by side.
   sim=${FOUR_STATE_SIM:-$root/tools/sim_four_state}
   log=$build/four_state_$test.log
+  list=$build/four_state_$test.f
+  printf '%s\n' $files "${bench_files[@]}" > "$list"
   cd "$root" || exit 1
   start=$(date +%s.%N)
-  $sim -f "$build/files.f" --top troilite_mts_tb "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  $sim -f "$list" --top troilite_mts_tb "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
   rc=$?
   secs=$(echo "$(date +%s.%N) - $start" | bc)
   grep -E '^(BENCH|FIGURE|INFO)' "$log" | tail -n 30
@@ -56,6 +58,7 @@ if [ "${1:-}" = "--four-state" ]; then
 fi
 
 [ $# -gt 0 ] && tests=("$@")
+printf '%s\n' $files "${bench_files[@]}" > "$build/files.f"
 
 obj=$build/obj
 echo "building into $obj"

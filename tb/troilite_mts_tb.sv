@@ -170,6 +170,7 @@ module troilite_mts_tb;
     longint core_edge = 0;   // edge n after the last rst_n release (1 = first)
     longint apb_edge = 0;
     real    core_release_ns = 0.0;
+    real    core_assert_ns = 0.0;
     real    apb_release_ns = 0.0;
 
     // ---------------------------------------------------------------------
@@ -513,21 +514,159 @@ module troilite_mts_tb;
 
     task set_config(int corr_scale, int readout_shift, logic [31:0] enables);
       logic [31:0] ctrl = {26'h0, 2'(readout_shift), 2'b00, 2'(corr_scale)};
+      logic [31:0] st;
       apb_wr(A_CTRL, ctrl);
       apb_wr(A_CHAN_EN, enables);
+      apb_rd(A_STATUS, st);
+      if (st[5] !== 1'b1) fail($sformatf("STATUS.CONFIG_BUSY not set after a CHAN_EN write (STATUS %h)", st));
       apb_expect(A_CTRL, ctrl, "CTRL read-back");
       apb_expect(A_CHAN_EN, enables, "CHAN_EN read-back");
     endtask
 
     // STATUS, ERR_STROBE and ERR_ORDER may be 1 us old; -1 skips a field
-    task status_expect(int aligned, int open, int pending, int frames, string what);
+    task status_expect(int aligned, int open, int pending, int frames, string what, int firing = -1, int busy = -1);
       logic [31:0] st;
       apb_rd(A_STATUS, st);
       if (st[31:16] !== 16'h0 || st[7:6] !== 2'b00) fail($sformatf("%s: STATUS %h has reserved bits set", what, st));
       if (aligned >= 0 && st[0] !== aligned[0]) fail($sformatf("%s: STATUS.ALIGNED = %b", what, st[0]));
       if (open >= 0 && st[1] !== open[0]) fail($sformatf("%s: STATUS.FIRING_OPEN = %b", what, st[1]));
+      if (firing >= 0 && st[3:2] !== firing[1:0]) fail($sformatf("%s: STATUS.FIRING = %0d, want %0d", what, st[3:2], firing));
       if (pending >= 0 && st[4] !== pending[0]) fail($sformatf("%s: STATUS.PENDING = %b", what, st[4]));
+      if (busy >= 0 && st[5] !== busy[0]) fail($sformatf("%s: STATUS.CONFIG_BUSY = %b", what, st[5]));
       if (frames >= 0 && st[15:8] !== frames[7:0]) fail($sformatf("%s: STATUS.FRAMES = %0d, want %0d", what, st[15:8], frames));
+    endtask
+
+    function bit bytes_between(logic [31:0] low, logic [31:0] value, logic [31:0] high);
+      for (int b = 0; b < 4; b++)
+        if (value[8 * b +: 8] < low[8 * b +: 8] || value[8 * b +: 8] > high[8 * b +: 8]) return 0;
+      return 1;
+    endfunction
+
+    // Polls a copied register after a change until it reads want (under mask),
+    // which must happen within limit_ns. Reads until then must show old_value or,
+    // with bytewise set, lie between old_value and want in every byte.
+    task copy_follow(logic [11:0] addr, logic [31:0] mask, logic [31:0] old_value, logic [31:0] want,
+                     real limit_ns, string what, bit bytewise = 0);
+      logic [31:0] v;
+      real t0 = $realtime;
+      forever begin
+        apb_rd(addr, v);
+        v = v & mask;
+        if (v === (want & mask)) return;
+        if (bytewise ? !bytes_between(old_value & mask, v, want & mask) : v !== (old_value & mask)) begin
+          fail($sformatf("%s: %h reads %h on its way from %h to %h", what, addr, v, old_value & mask, want & mask));
+          return;
+        end
+        if ($realtime - t0 > limit_ns) begin
+          fail($sformatf("%s: %h still reads %h after %0.0f ns, want %h", what, addr, v, $realtime - t0, want & mask));
+          return;
+        end
+      end
+    endtask
+
+    // CONFIG_BUSY after a write of CTRL or CHAN_EN: set at the next read, then
+    // clear within 2 us while no firing is open, and clear from then on
+    task busy_follow(string what);
+      logic [31:0] st;
+      real t0 = $realtime;
+      apb_rd(A_STATUS, st);
+      if (st[5] !== 1'b1) fail($sformatf("%s: STATUS.CONFIG_BUSY not set at the next read (STATUS %h)", what, st));
+      while (st[5] === 1'b1) begin
+        apb_rd(A_STATUS, st);
+        if ($realtime - t0 > 2000.0) begin
+          fail($sformatf("%s: STATUS.CONFIG_BUSY still set after 2 us", what));
+          return;
+        end
+      end
+      repeat (3) begin
+        apb_rd(A_STATUS, st);
+        if (st[5] !== 1'b0) fail($sformatf("%s: STATUS.CONFIG_BUSY set again without a write", what));
+      end
+    endtask
+
+    // STATUS after both resets at power-on: zero from the APB reset or the
+    // core side's reset value, with CONFIG_BUSY until the exchange has ended.
+    // ALIGNED must show within 1 us and the exchange end within 2 us.
+    task status_after_power_on(string what);
+      logic [31:0] st;
+      bit busy_fell = 0;
+      forever begin
+        apb_rd(A_STATUS, st);
+        if ((st & ~32'h0000_0021) !== 32'h0) begin
+          fail($sformatf("%s: STATUS %h after the resets", what, st));
+          return;
+        end
+        if (st[5] === 1'b0) busy_fell = 1;
+        else if (busy_fell) fail($sformatf("%s: STATUS.CONFIG_BUSY set again without a write", what));
+        if (st[0] !== 1'b1 && $realtime - core_release_ns > 1000.0) begin
+          fail($sformatf("%s: STATUS.ALIGNED still 0 more than 1 us after the core reset", what));
+          return;
+        end
+        if (st === 32'h0000_0001) return;
+        if ($realtime - core_release_ns > 2000.0) begin
+          fail($sformatf("%s: STATUS reads %h more than 2 us after the core reset", what, st));
+          return;
+        end
+      end
+    endtask
+
+    // While rst_n is low the copies keep the values from before the reset,
+    // which must have been steady for 1 us, and CONFIG_BUSY is set.
+    task copies_during_core_reset(logic [31:0] old_status, logic [31:0] old_strobe, logic [31:0] old_order,
+                                  real until_ns, string what);
+      logic [11:0] addr [3] = '{A_STATUS, A_ERR_STROBE, A_ERR_ORDER};
+      logic [31:0] old_value [3];
+      logic [31:0] v;
+      old_value = '{old_status, old_strobe, old_order};
+      for (int i = 0; $realtime < until_ns; i = (i + 1) % 3) begin
+        real t0 = $realtime;
+        apb_rd(addr[i], v);
+        if (rst_n !== 1'b0) begin
+          fail($sformatf("%s: rst_n rose during the read", what));
+          return;
+        end
+        if (i == 0 && t0 - core_assert_ns > 40.0 && v[5] !== 1'b1)
+          fail($sformatf("%s: STATUS.CONFIG_BUSY clear during the core reset (STATUS %h)", what, v));
+        if (i == 0) v[5] = old_status[5];
+        if (v !== old_value[i])
+          fail($sformatf("%s: %h reads %h during the core reset, want %h", what, addr[i], v, old_value[i]));
+      end
+    endtask
+
+    // From the release of a core reset: each copy shows its value from before
+    // the reset until it shows its reset value, within 1 us and for good.
+    // STATUS is compared under status_mask, its reset value being ALIGNED
+    // alone; CONFIG_BUSY stays set until the exchange ends, within 2 us.
+    task copies_after_core_reset(logic [31:0] old_status, logic [31:0] old_strobe, logic [31:0] old_order,
+                                 logic [31:0] status_mask, real span_ns, string what);
+      logic [11:0] addr [3] = '{A_STATUS, A_ERR_STROBE, A_ERR_ORDER};
+      logic [31:0] mask [3];
+      logic [31:0] old_value [3];
+      logic [31:0] reset_value [3] = '{32'h0000_0001, 32'h0, 32'h0};
+      bit          switched [3] = '{default: 0};
+      bit          busy_fell = 0;
+      logic [31:0] v;
+      mask = '{status_mask & ~32'h0000_0020, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      old_value = '{old_status, old_strobe, old_order};
+      for (int i = 0; $realtime - core_release_ns < span_ns; i = (i + 1) % 3) begin
+        apb_rd(addr[i], v);
+        if (i == 0) begin
+          if (v[5] === 1'b0) busy_fell = 1;
+          else if (busy_fell) fail($sformatf("%s: STATUS.CONFIG_BUSY set again without a write", what));
+          else if ($realtime - core_release_ns > 2000.0)
+            fail($sformatf("%s: STATUS.CONFIG_BUSY still set 2 us after the core reset", what));
+        end
+        if ((v & mask[i]) === (reset_value[i] & mask[i])) switched[i] = 1;
+        else if (switched[i] || (v & mask[i]) !== (old_value[i] & mask[i])) begin
+          fail($sformatf("%s: %h reads %h after the core reset (before %h, reset value %h)", what, addr[i], v,
+                         old_value[i], reset_value[i]));
+          return;
+        end else if ($realtime - core_release_ns > 1000.0) begin
+          fail($sformatf("%s: %h still reads %h more than 1 us after the core reset", what, addr[i], v));
+          return;
+        end
+      end
+      if (!busy_fell) fail($sformatf("%s: STATUS.CONFIG_BUSY never cleared", what));
     endtask
 
     task status_firing_expect(int firing, string what);
@@ -537,12 +676,13 @@ module troilite_mts_tb;
         fail($sformatf("%s: STATUS %h, want firing %0d open", what, st, firing));
     endtask
 
-    task cmd_wait_done(string what);
+    task cmd_wait_done(string what, logic [1:0] requested);
       logic [31:0] v;
       real t0 = $realtime;
       do begin
         apb_rd(A_CMD, v);
-        if (v[31:2] !== 30'h0) fail($sformatf("%s: CMD reads %h", what, v));
+        if (v[31:2] !== 30'h0 || (v[1:0] & ~requested) !== 2'b00)
+          fail($sformatf("%s: CMD reads %h with %b requested", what, v, requested));
         if ($realtime - t0 > 2000.0) begin
           fail($sformatf("%s: CMD still reads %h after 2 us", what, v));
           break;
@@ -632,6 +772,7 @@ module troilite_mts_tb;
     task core_reset_assert();
       o_rst_n = 1'b0;
       @(negedge rst_n);
+      core_assert_ns = $realtime;
     endtask
 
     task core_reset_release();
@@ -722,7 +863,7 @@ module troilite_mts_tb;
       $display("FIGURE idle_end_ns %0.1f", $realtime);
 
       apb_expect(A_ERR_ORDER, 32'h0, "no order errors");
-      status_expect(1, 0, 0, 2, "after two frames");
+      status_expect(1, 0, 0, 2, "after two frames", 0, 0);
       apb_rd(A_ERR_STROBE, v);
       note($sformatf("ERR_STROBE = %h", v));
     endtask
@@ -751,7 +892,7 @@ module troilite_mts_tb;
       wait_ns(1100.0);
       apb_expect(A_ERR_ORDER, 32'h0, "no order errors");
       apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors");
-      status_expect(1, 0, 0, 2, "after two frames");
+      status_expect(1, 0, 0, 2, "after two frames", 0, 0);
     endtask
 
     task test_link_hold();
@@ -793,7 +934,7 @@ module troilite_mts_tb;
       join
       link_mode = 0;
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 1, "after the held frame");
+      status_expect(1, 0, 0, 1, "after the held frame", 0, 0);
     endtask
 
     task test_core_reset();
@@ -802,13 +943,16 @@ module troilite_mts_tb;
       mts_frame fr3;
       mts_frame fr4;
       logic [31:0] en = 32'hFFFE_7FDF;
+      logic [31:0] st;
 
       set_config(2, 3, en);
       fr1 = random_frame("frame before reset", 2, 3, en, 0, 0);
       fr1.check_data = 0;
-      make_order_items(fr1, 0, 2, "ahead");
+      make_order_items(fr1, 0, 2, "ahead", 100, 2, 5);
       fr2 = random_frame("frame after reset", 2, 3, en, 0, 0);
       fr3 = random_frame("frame cut by the second reset", 2, 3, en, 0, 0);
+      fr3.check_data = 0;
+      make_order_items(fr3, 0, 1, "lead", 60, 0, 3);
       fr4 = random_frame("frame after the second reset", 2, 3, en, 0, 0);
       wait_until_ns(apb_last_write_ns + 2000.0);
 
@@ -826,13 +970,17 @@ module troilite_mts_tb;
       apb_expect(A_ERR_ORDER, 32'h0001_0000, "one order error before the reset");
       wait_taken(fr1.fseq0 + 3, 0, 900, 20000.0);
       wait_beats(200, 20000.0);
-      // a beat held on the link when the reset falls
+
+      // Stop the link once a beat is offered with bf_ready low, so that the
+      // reset meets a held beat. bf_valid may drop between halves of the
+      // read-out, but never while a beat waits.
       link_mode = 2;
-      for (int i = 0; bf_valid !== 1'b1; i++) begin
+      for (int i = 0; !(bf_valid === 1'b1 && bf_ready === 1'b0); i++) begin
         tick();
         if (i > 2000) fatal("no beat offered during the read-out before the reset");
       end
       ticks(3);
+      if (bf_valid !== 1'b1) fail("beat withdrawn while bf_ready was low");
 
       core_reset_assert();
       forget_core_state();
@@ -841,6 +989,9 @@ module troilite_mts_tb;
       link_mode = 0;
       fork
         begin
+          // firing 3 open, FRAMES 0
+          copies_during_core_reset(32'h0000_000F, 32'h0000_0001, 32'h0001_0000, core_assert_ns + 130.0,
+                                   "first core reset");
           apb_expect(A_ID, ID_VALUE, "ID during core reset");
           apb_expect(A_CTRL, 32'h0000_0032, "CTRL during core reset");
           apb_expect(A_CHAN_EN, en, "CHAN_EN during core reset");
@@ -849,6 +1000,8 @@ module troilite_mts_tb;
           apb_wr(A_COEF + 12'h010, 32'h1234_5678);
           apb_wr(A_CTRL, 32'h0000_0032);
           apb_expect(A_COEF + 12'h010, 32'h0, "COEF during core reset");
+          apb_rd(A_STATUS, st);
+          if (st !== 32'h0000_002F) fail($sformatf("STATUS reads %h during core reset, want 0000002f", st));
         end
         ticks(300);
       join
@@ -856,6 +1009,11 @@ module troilite_mts_tb;
 
       // samples offered from edge 1, strobe at exactly edge 5
       core_reset_release();
+      fork
+        // the strobe at edge 5 makes STATUS move on, so only ALIGNED and FRAMES are compared
+        copies_after_core_reset(32'h0000_000F, 32'h0000_0001, 32'h0001_0000, 32'h0000_FF01, 2100.0,
+                                "first core reset");
+      join_none
       ticks(4);
       if (core_edge != 4 || smp_valid !== 4'hF) fail("samples not offered at edges 1 to 4 after the core reset");
       strobe(1, 0, "strobe at edge 5");
@@ -872,34 +1030,44 @@ module troilite_mts_tb;
       wait_until_ns(core_release_ns + 1100.0);
       apb_expect(A_ERR_STROBE, 32'h0, "strobe counters after the core reset");
       apb_expect(A_ERR_ORDER, 32'h0, "order counters after the core reset");
-      wait_ns(1100.0);
-      status_expect(1, 0, 0, 1, "one frame after the core reset");
+      copy_follow(A_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, 32'h0000_0101, 1100.0, "FRAMES after the frame");
 
-      // second reset in firing 1; strobes at edges 1 and 4 are ignored
+      // Frame 3 with an early strobe and order errors, cut by a second reset
+      // in firing 1 once every copy has been steady for more than 1 us
       begin_frame(fr3);
       fire_firing(fr3, 0, 1, 1);
+      wait_taken(fr3.fseq0, 0, 300, 10000.0);
+      fire_firing(fr3, 1, 1, 0);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0, 32'h0000_0001, 1100.0, "overrun in frame 3");
       wait_firing_taken(fr3.fseq0, 20000.0);
-      wait_ns(300.0);
-      fire_firing(fr3, 1, 1, 1);
-      wait_taken(fr3.fseq0 + 1, 2, 700, 20000.0);
+      copy_follow(A_ERR_ORDER, 32'hFFFF_FFFF, 32'h0, 32'h0000_0700, 1100.0, "order errors in frame 3", 1);
+      wait_until_ns(firing_last_ns(fr3.fseq0) + 1100.0);
+      if (firing_taken(fr3.fseq0 + 1)) fatal("firing 1 of frame 3 ended before the second reset");
       core_reset_assert();
       forget_core_state();
       begin_frame(fr4);
       queue_firing(fr4, 0, $realtime);
-      ticks(40);
+      // firing 1 open, FRAMES 1
+      copies_during_core_reset(32'h0000_0107, 32'h0000_0001, 32'h0000_0700, core_assert_ns + 200.0,
+                               "second core reset");
+      wait_until_ns(core_assert_ns + 220.0);
       // fire is high across edge 1, rst_n rises just before it
       o_fire = 1'b1;
       core_reset_release();
       tick();
       o_fire = 1'b0;
       if (core_edge != 1) fail($sformatf("first ignored strobe at edge %0d", core_edge));
+      fork
+        copies_after_core_reset(32'h0000_0107, 32'h0000_0001, 32'h0000_0700, 32'hFFFF_FFFF, 2200.0,
+                                "second core reset");
+      join_none
       ticks(2);
       strobe(0, 0, "strobe at edge 4");
       if (core_edge != 4) fail($sformatf("second ignored strobe at edge %0d", core_edge));
-      wait_ns(1100.0);
-      status_expect(-1, 0, 0, 0, "after strobes at edges 1 and 4");
+      wait_until_ns(core_release_ns + 2300.0);
+      status_expect(1, 0, 0, 0, "after strobes at edges 1 and 4", 0, 0);
       apb_expect(A_ERR_STROBE, 32'h0, "ignored strobes are not counted");
-      wait_ns(1900.0);
+      wait_ns(700.0);
       if (taken(fr4.fseq0, 0) != 0) fail("a strobe at edges 1 to 4 opened a firing");
       // firing 0 samples are already offered
       strobe(1, 1, "first strobe after the second reset");
@@ -911,9 +1079,9 @@ module troilite_mts_tb;
       end
       wait_firing_taken(fr4.fseq0 + 3, 20000.0);
       wait_frame_done(fr4, 20000.0);
-      wait_ns(1100.0);
-      status_expect(1, 0, 0, 1, "one frame after the second reset");
+      copy_follow(A_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, 32'h0000_0101, 1100.0, "FRAMES after the second reset");
       apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors after the second reset");
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors after the second reset");
     endtask
 
     task test_apb_reset();
@@ -947,23 +1115,25 @@ module troilite_mts_tb;
           repeat (4) @(posedge pclk);
           apb_reset_release();
 
-          // setup phase at edge 3, access phase at edge 4
+          // Setup phase at edge 3, access phase at edge 4. The reset's
+          // configuration exchange cannot have been acknowledged yet.
           @(posedge pclk);
           @(posedge pclk);
           o_apb_sel = 1'b1;
           o_apb_write = 1'b0;
-          o_apb_addr = A_CTRL;
+          o_apb_addr = A_STATUS;
           @(posedge pclk);
           #(SETTLE);
           if (apb_edge != 3) fail($sformatf("setup phase at APB edge %0d instead of 3", apb_edge));
           o_apb_enable = 1'b1;
           @(posedge pclk);
           if (apb_ready !== 1'b1) fail("access with its setup phase at edge 3 did not end at edge 4");
-          else if (apb_rdata !== 32'h0000_0003 || apb_slverr !== 1'b0)
-            fail($sformatf("CTRL reads %h after the APB reset", apb_rdata));
+          else if (apb_rdata[5] !== 1'b1 || apb_slverr !== 1'b0)
+            fail($sformatf("STATUS reads %h at edge 4 after the APB reset, without CONFIG_BUSY", apb_rdata));
           o_apb_sel = 1'b0;
           o_apb_enable = 1'b0;
           apb_busy = 0;
+          apb_expect(A_CTRL, 32'h0000_0003, "CTRL after the APB reset");
           apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after the APB reset");
           apb_expect(A_CMD, 32'h0, "CMD after the APB reset");
           apb_expect(A_ID, ID_VALUE, "ID after the APB reset");
@@ -973,7 +1143,7 @@ module troilite_mts_tb;
       wait_until_ns(apb_release_ns + 2000.0);
       play_frame(fr2, 300.0, 1);
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 2, "two frames across the APB reset");
+      status_expect(1, 0, 0, 2, "two frames across the APB reset", 0, 0);
     endtask
 
     task test_strobes();
@@ -986,21 +1156,25 @@ module troilite_mts_tb;
       frb = random_frame("strobe frame B", 2, 2, 32'hFFFF_FFFF, 0, 0);
       frc = random_frame("strobe frame C", 2, 2, 32'hFFFF_FFFF, 1, 1);
       wait_until_ns(apb_last_write_ns + 2000.0);
+      status_expect(1, 0, 0, 0, "idle before frame A", 0, 0);
 
       // frame A: early strobe, strobe right after the last sample, idle gap
       begin_frame(fra);
       fire_firing(fra, 0, 1, 1);
       wait_taken(fra.fseq0, 0, 600, 10000.0);
       fire_firing(fra, 1, 1, 0);
-      wait_ns(1500.0);
-      status_expect(1, 1, 1, 0, "pending strobe in firing 0");
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0, 32'h0000_0001, 1100.0, "first overrun");
+      wait_until_ns(fra.strobe_ns[1] + 1500.0);
+      status_expect(1, 1, 1, 0, "pending strobe in firing 0", 0);
       wait_firing_taken(fra.fseq0 + 1, 20000.0);
       fire_firing(fra, 2, 1, 0);
-      wait_ns(1500.0);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0000_0002, 1100.0, "second overrun");
+      wait_until_ns(fra.strobe_ns[2] + 1500.0);
       status_firing_expect(2, "inside firing 2");
       wait_firing_taken(fra.fseq0 + 2, 20000.0);
       wait_ns(1200.0);
-      status_expect(1, 0, 0, 0, "idle gap before firing 3");
+      // no firing open: FIRING is the one the next strobe starts
+      status_expect(1, 0, 0, 0, "idle gap before firing 3", 3);
       apb_expect(A_ERR_STROBE, 32'h0000_0002, "two overruns");
       wait_ns(800.0);
       fire_firing(fra, 3, 1, 1);
@@ -1022,6 +1196,15 @@ module troilite_mts_tb;
       wait_ns(1200.0);
       status_expect(0, 0, 0, 1, "unaligned");
       apb_expect(A_ERR_STROBE, 32'h0001_0003, "three overruns and one drop");
+
+      // CLEAR_ERR alone clears the counters and leaves the sequencer unaligned
+      apb_wr(A_CMD, 32'h0000_0002);
+      cmd_wait_done("CLEAR_ERR while unaligned", 2'b10);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0001_0003, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
+      strobe(0, 0, "strobe while unaligned after CLEAR_ERR");
+      wait_ns(1500.0);
+      status_expect(0, 0, 0, 1, "still unaligned after CLEAR_ERR");
+      apb_expect(A_ERR_STROBE, 32'h0, "strobes while unaligned are not counted");
       if (taken(frb.fseq0 + 1, 0) + taken(frb.fseq0 + 1, 1) + taken(frb.fseq0 + 1, 2) + taken(frb.fseq0 + 1, 3) != 0)
         fail("samples taken while unaligned");
 
@@ -1031,17 +1214,30 @@ module troilite_mts_tb;
       fires_issued = 0;
       next_fseq = 0;
       apb_wr(A_CMD, 32'h0000_0001);
-      cmd_wait_done("REALIGN");
+      cmd_wait_done("REALIGN", 2'b01);
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 1, "realigned");
-      play_frame(frc, 1000.0, 1);
-      wait_ns(1100.0);
-      status_expect(1, 0, 0, 2, "after frame C");
-      apb_expect(A_ERR_STROBE, 32'h0001_0003, "counters after frame C");
+      status_expect(1, 0, 0, 1, "realigned", 0, 0);
+
+      // frame C with an early strobe in firing 1
+      begin_frame(frc);
+      fire_firing(frc, 0, 1, 1);
+      wait_firing_taken(frc.fseq0, 20000.0);
+      wait_ns(1200.0);
+      status_expect(1, 0, 0, 1, "between firings 0 and 1", 1, 0);
+      fire_firing(frc, 1, 1, 1);
+      wait_taken(frc.fseq0 + 1, 2, 300, 10000.0);
+      fire_firing(frc, 2, 1, 0);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0, 32'h0000_0001, 1100.0, "overrun in frame C");
+      wait_firing_taken(frc.fseq0 + 2, 20000.0);
+      wait_ns(300.0);
+      fire_firing(frc, 3, 1, 1);
+      wait_firing_taken(frc.fseq0 + 3, 20000.0);
+      wait_frame_done(frc, 20000.0);
+      copy_follow(A_STATUS, 32'hFFFF_FFFF, 32'h0000_010F, 32'h0000_0201, 1100.0, "FRAMES after frame C");
       apb_wr(A_CMD, 32'h0000_0002);
-      cmd_wait_done("CLEAR_ERR");
-      wait_ns(1100.0);
-      apb_expect(A_ERR_STROBE, 32'h0, "counters after CLEAR_ERR");
+      cmd_wait_done("CLEAR_ERR", 2'b10);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
+      status_expect(1, 0, 0, 2, "FRAMES kept by CLEAR_ERR", 0, 0);
     endtask
 
     task test_enables();
@@ -1069,7 +1265,7 @@ module troilite_mts_tb;
       join
       run_frame(fr2, 300.0, 1, 1);
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 2, "after two frames");
+      status_expect(1, 0, 0, 2, "after two frames", 0, 0);
       apb_expect(A_ERR_STROBE, 32'h0000_0001, "strobe during the read-out");
     endtask
 
@@ -1108,63 +1304,105 @@ module troilite_mts_tb;
       // full-scale echo: 32752 in one firing, 4094 at scale 3, 16376 after four
       if (fr[3].acc_i[0][0][3][15] != 16376) fail("scale 3 full-scale echo does not peak at 16376");
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 4, "after four frames");
+      status_expect(1, 0, 0, 4, "after four frames", 0, 0);
     endtask
 
     task test_order();
-      mts_frame fr1;
-      mts_frame fr2;
+      mts_frame fr [4];
+      logic [31:0] counts [4];
 
       set_config(2, 1, 32'hFFFF_FFFF);
-      fr1 = random_frame("frame with order errors", 2, 1, 32'hFFFF_FFFF, 0, 0);
-      fr1.check_data = 0;
-      fr2 = random_frame("frame after order errors", 2, 1, 32'hFFFF_FFFF, 1, 0);
+      fr[0] = random_frame("frame with order errors", 2, 1, 32'hFFFF_FFFF, 0, 0);
+      fr[0].check_data = 0;
+      fr[1] = random_frame("frame after order errors", 2, 1, 32'hFFFF_FFFF, 1, 0);
+      fr[2] = random_frame("frame with runaway channels", 2, 1, 32'hFFFF_FFFF, 0, 0);
+      fr[2].check_data = 0;
+      fr[3] = random_frame("frame after runaway channels", 2, 1, 32'hFFFF_FFFF, 0, 0);
 
-      // stream 3, firing 0: channels 0 and 1 send all 256 samples first (510
-      // violations, so the counter saturates)
-      make_order_items(fr1, 0, 3, "runaway");
-      // stream 0, firing 2: a 257th sample of channel 6
-      make_order_items(fr1, 2, 0, "extra");
-      // stream 1, firing 3: channel 2 one range ahead of channel 5
-      make_order_items(fr1, 3, 1, "ahead");
+      // Both kinds of violation on every stream, in every firing, and at the
+      // end of firing 3 on every stream, where the last range of a stream is
+      // left incomplete. Counts per stream: 9, 16, 10 and 23.
+      make_order_items(fr[0], 0, 0, "none", 0, 0, 0, 1);
+      make_order_items(fr[0], 1, 0, "ahead", 200, 6, 0);
+      make_order_items(fr[0], 3, 0, "lead", 254, 0, 0);
+      make_order_items(fr[0], 0, 1, "lead", 7, 0, 2);
+      make_order_items(fr[0], 1, 1, "none", 0, 0, 0, 5);
+      make_order_items(fr[0], 2, 1, "ahead", 253, 3, 4);
+      make_order_items(fr[0], 3, 1, "lead", 254, 0, 5);
+      make_order_items(fr[0], 0, 2, "ahead", 0, 7, 0);
+      make_order_items(fr[0], 1, 2, "ahead", 100, 2, 5);
+      make_order_items(fr[0], 2, 2, "none", 0, 0, 0, 6);
+      make_order_items(fr[0], 3, 2, "lead", 254, 0, 7);
+      make_order_items(fr[0], 0, 3, "ahead", 5, 0, 7);
+      make_order_items(fr[0], 1, 3, "lead", 50, 0, 4);
+      make_order_items(fr[0], 2, 3, "lead", 254, 0, 1);
+      make_order_items(fr[0], 3, 3, "lead", 254, 0, 6, 2);
+      counts = '{32'h0101_0701, 32'h0802_0802, 32'h0F03_0902, 32'h170A_1009};
+      // stream p runs away in firing p: 510 violations each, far beyond 255
+      for (int p = 0; p < 4; p++) make_order_items(fr[2], p, p, "runaway");
       wait_until_ns(apb_last_write_ns + 2000.0);
 
-      play_frame(fr1, 300.0, 0);
+      // the counter follows each firing's violations within 1 us
+      begin_frame(fr[0]);
+      link_mode = 1;
+      link_percent = 60;
+      for (int f = 0; f < 4; f++) begin
+        if (f > 0) wait_ns(300.0);
+        fire_firing(fr[0], f, 1, 1);
+        wait_firing_taken(fr[0].fseq0 + f, 40000.0);
+        copy_follow(A_ERR_ORDER, 32'hFFFF_FFFF, (f == 0) ? 32'h0 : counts[f - 1], counts[f], 1100.0,
+                    $sformatf("order violations up to firing %0d", f), 1);
+      end
+      wait_frame_done(fr[0], 40000.0);
+      link_mode = 0;
+      play_frame(fr[1], 300.0, 1);
       wait_ns(1100.0);
-      apb_expect(A_ERR_ORDER, 32'hFF00_0101, "order violations");
-      play_frame(fr2, 300.0, 1);
+      apb_expect(A_ERR_ORDER, counts[3], "order violations after a clean frame");
+      status_expect(1, 0, 0, 2, "after two frames", 0, 0);
+
+      // saturation on every stream
+      play_frame(fr[2], 300.0, 0);
       wait_ns(1100.0);
-      apb_expect(A_ERR_ORDER, 32'hFF00_0101, "order violations after a clean frame");
-      status_expect(1, 0, 0, 2, "after two frames");
+      apb_expect(A_ERR_ORDER, 32'hFFFF_FFFF, "saturated order counters");
       apb_wr(A_CMD, 32'h0000_0002);
-      cmd_wait_done("CLEAR_ERR");
+      cmd_wait_done("CLEAR_ERR", 2'b10);
+      copy_follow(A_ERR_ORDER, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 1100.0, "ERR_ORDER after CLEAR_ERR");
+      status_expect(1, 0, 0, 3, "FRAMES kept by CLEAR_ERR", 0, 0);
+      play_frame(fr[3], 300.0, 1);
       wait_ns(1100.0);
-      apb_expect(A_ERR_ORDER, 32'h0, "ERR_ORDER after CLEAR_ERR");
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors in a clean frame");
+      status_expect(1, 0, 0, 4, "after four frames", 0, 0);
     endtask
 
-    function void make_order_items(mts_frame fr, int f, int p, string kind);
+    // Order violations on one stream in one firing. runaway: channels 0 and 1
+    // send all their samples first (510 violations); ahead: fast sends range
+    // r + 1 before slow sends r (1); lead: every channel but slow sends r and
+    // r + 1 before slow sends r (7); none: range-major. A channel named by
+    // extra (not 7) also sends a 257th sample after its last one (1 more).
+    function void make_order_items(mts_frame fr, int f, int p, string kind, int r = 0, int fast = 0,
+                                   int slow = 0, int extra = -1);
       int cnt [CHANNELS] = '{default: 0};
       fr.items[f][p].delete();
       if (kind == "runaway") begin
         for (int c = 0; c < 2; c++)
-          for (int r = 0; r < fr.n_ranges; r++) push_order_item(fr, f, p, c, cnt);
-        for (int r = 0; r < fr.n_ranges; r++)
+          for (int rr = 0; rr < fr.n_ranges; rr++) push_order_item(fr, f, p, c, cnt);
+        for (int rr = 0; rr < fr.n_ranges; rr++)
           for (int c = 2; c < fr.n_channels; c++) push_order_item(fr, f, p, c, cnt);
-      end else if (kind == "extra") begin
-        for (int r = 0; r < fr.n_ranges; r++)
-          for (int c = 0; c < fr.n_channels; c++) begin
-            push_order_item(fr, f, p, c, cnt);
-            if (r == fr.n_ranges - 1 && c == 6) push_order_item(fr, f, p, c, cnt);
-          end
-      end else begin
-        for (int r = 0; r < fr.n_ranges; r++)
-          for (int c = 0; c < fr.n_channels; c++) begin
-            if (r == 101 && c == 2) continue;
-            if (r == 100 && c == 5) continue;
-            push_order_item(fr, f, p, c, cnt);
-            if (r == 100 && c == 2) push_order_item(fr, f, p, 2, cnt);
-            if (r == 100 && c == 7) push_order_item(fr, f, p, 5, cnt);
-          end
+        return;
+      end
+      for (int rr = 0; rr < fr.n_ranges; rr++) begin
+        for (int c = 0; c < fr.n_channels; c++) begin
+          if (kind == "ahead" && ((rr == r && c == slow) || (rr == r + 1 && c == fast))) continue;
+          if (kind == "lead" && (rr == r || rr == r + 1) && c == slow) continue;
+          push_order_item(fr, f, p, c, cnt);
+          if (kind == "ahead" && rr == r && c == fast) push_order_item(fr, f, p, c, cnt);
+          if (c == extra && cnt[c] == fr.n_ranges) push_order_item(fr, f, p, c, cnt);
+        end
+        if (kind == "ahead" && rr == r) push_order_item(fr, f, p, slow, cnt);
+        if (kind == "lead" && rr == r + 1) begin
+          push_order_item(fr, f, p, slow, cnt);
+          push_order_item(fr, f, p, slow, cnt);
+        end
       end
     endfunction
 
@@ -1192,7 +1430,7 @@ module troilite_mts_tb;
       apb_expect(A_CMD, 32'h0, "CMD reset value");
       apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE reset value");
       apb_expect(A_ERR_ORDER, 32'h0, "ERR_ORDER reset value");
-      status_expect(-1, 0, 0, 0, "STATUS after reset");
+      status_after_power_on("STATUS after the power-on resets");
       apb_expect(12'h007, 32'h0000_0003, "CTRL through address bits [1:0]");
       foreach (unmapped[i]) begin
         apb_rd(unmapped[i], v, 1);
@@ -1218,6 +1456,10 @@ module troilite_mts_tb;
       apb_expect(A_CTRL, 32'h0000_0002, "CTRL reserved bits");
       apb_wr(A_CMD, 32'hFFFF_FFFC);
       apb_expect(A_CMD, 32'h0, "CMD reserved bits");
+      apb_wr(A_CTRL, 32'h0000_0003);
+      busy_follow("CTRL write while idle");
+      apb_wr(A_CHAN_EN, 32'hFFFF_FFFF);
+      busy_follow("CHAN_EN write while idle");
 
       // configuration written while idle, the second write of a pair wins
       fr1 = random_frame("idle-configured frame 1", 0, 3, 32'h7FFF_FFFE, 1, 1);
@@ -1234,7 +1476,8 @@ module troilite_mts_tb;
       begin_frame(fr1);
       fire_firing(fr1, 0, 1, 1);
       wait_firing_taken(fr1.fseq0, 20000.0);
-      wait_ns(300.0);
+      wait_ns(1200.0);
+      status_expect(1, 0, 0, 0, "between firings 0 and 1", 1, 0);
       fire_firing(fr1, 1, 1, 1);
       wait_taken(fr1.fseq0 + 1, 0, 200, 10000.0);
       fire_firing(fr1, 2, 1, 0);
@@ -1250,14 +1493,14 @@ module troilite_mts_tb;
       apb_expect(A_ERR_STROBE, 32'h0000_0001, "one overrun");
       status_expect(1, 0, 0, 1, "idle after frame 1");
       apb_wr(A_CMD, 32'h0000_0002);
-      cmd_wait_done("CLEAR_ERR");
+      cmd_wait_done("CLEAR_ERR", 2'b10);
       wait_ns(1100.0);
       apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after CLEAR_ERR");
-      status_expect(1, 0, 0, 1, "FRAMES survives CLEAR_ERR");
+      status_expect(1, 0, 0, 1, "FRAMES survives CLEAR_ERR", 0, 0);
       wait_until_ns(apb_last_write_ns + 2000.0);
       play_frame(fr2, 300.0, 1);
       wait_ns(1100.0);
-      status_expect(1, 0, 0, 2, "after frame 2");
+      status_expect(1, 0, 0, 2, "after frame 2", 0, 0);
     endtask
 
     // ---------------------------------------------------------------------
