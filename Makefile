@@ -54,7 +54,7 @@ endef
 # The platform's list, and flops without a scan twin, latches and asynchronous flops
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL := rtl/mts_config_pkg.sv $(filter-out rtl/mts_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -69,7 +69,7 @@ PART_REPORTS := $(PART_BUILD)/reports
 PART_STAMPS := $(PART_BUILD)/stamps
 PART_VIEWS := $(PART_BUILD)/views
 PART_FINAL := $(PART_BUILD)/final
-PART_SOURCES := $(sort $(wildcard rtl/mts_part*.sv)) rtl/mts_icg.sv rtl/mts_sram_256x128.sv
+PART_SOURCES := rtl/mts_config_pkg.sv $(sort $(wildcard rtl/mts_part*.sv)) rtl/mts_icg.sv rtl/mts_sram_256x128.sv
 export PART_BUILD PART_VIEWS
 
 # Inputs of each stage beside the database before it

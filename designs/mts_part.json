@@ -1,6 +1,7 @@
 {
   "top": "mts_part",
   "files": [
+    "rtl/mts_config_pkg.sv",
     "rtl/mts_icg.sv",
     "rtl/mts_sram_256x128.sv",
     "rtl/mts_part_ingress.sv",

@@ -1,6 +1,7 @@
 {
   "top": "troilite_mts",
   "files": [
+    "rtl/mts_config_pkg.sv",
     "rtl/mts_icg.sv",
     "rtl/mts_sync.sv",
     "rtl/mts_reset_sync.sv",
@@ -76,6 +77,7 @@
   "spec": "doc/plan.rst",
   "model": "model/mts_model.py",
   "macros": [
+    "mts_part",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],

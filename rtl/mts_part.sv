@@ -5,7 +5,7 @@
 // the fourth firing the sums leave on res_*. Everything runs behind one root clock
 // gate, and every port but seq_clk_en and the scan ports is registered here.
 module mts_part #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = mts_config_pkg::CHANNELS
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -62,20 +62,42 @@ module mts_top_cfg_write #(
     if (state_q == SCALE) shift_next <= readout_shift;
   end
 
-  assign idle    = state_q == IDLE;
-  assign window  = state_q != IDLE;
-  assign writing = state_q == ENABLES || state_q == SCALE;
-  assign we      = writing;
-  assign addr    = {5'd0, state_q == SCALE};
+  assign idle   = state_q == IDLE;
+  assign window = state_q != IDLE;
+
+  // The write goes to all four partitions' register stages across the die, so it is
+  // decoded from the next state into registers and crosses as plain wires.
+  logic            we_q;
+  logic            scale_q;
+  logic [3:0][7:0] data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      we_q    <= 1'b0;
+      scale_q <= 1'b0;
+    end else begin
+      we_q    <= state_next == ENABLES || state_next == SCALE;
+      scale_q <= state_next == SCALE;
+    end
+  end
+
+  assign writing = we_q;
+  assign we      = we_q;
+  assign addr    = {5'd0, scale_q};
 
   // write data
   for (genvar p = 0; p < 4; p++) begin : g_wdata
     logic [7:0] enables;
 
-    assign enables  = chan_en[8 * p +: 8] & 8'((1 << CHANNELS) - 1);
-    assign wdata[p] = state_q == ENABLES ? {24'd0, enables}
-                    : state_q == SCALE   ? {30'd0, corr_scale}
-                    : 32'd0;
+    assign enables = chan_en[8 * p +: 8] & 8'((1 << CHANNELS) - 1);
+
+    always_ff @(posedge clk) begin
+      data_q[p] <= state_next == ENABLES ? enables
+                 : state_next == SCALE   ? {6'd0, corr_scale}
+                 : 8'd0;
+    end
+
+    assign wdata[p] = {24'd0, data_q[p]};
   end
 
 endmodule

@@ -3,32 +3,48 @@
 // holds the four transmits of every channel for one range and is written to the reorder
 // SRAM as four words at {half, r[2:0], t} once complete. Range r may be written once
 // this SRAM has read range r - 16 out, and the SRAM is read into a one-beat slot for
-// the link as soon as all four partitions have filled a half.
+// the link as soon as all four partitions have filled a half. The frame start, the flush
+// and the other partitions' counts of written halves come from across the die, so they
+// are registered here before any logic uses them.
 module mts_top_collect #(
   parameter int CHANNELS = 8
 ) (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
-  input  logic          frame_start,
-  input  logic          flush,
-  input  logic [1:0]    shift,
-  input  logic          res_valid,
-  input  logic [2:0]    res_chan,
-  input  logic [7:0]    res_range,
-  input  logic [127:0]  res_data,
-  output logic          res_hold,
-  input  logic [5:0]    halves_filled,
-  output logic [8:0]    ranges_written,
-  output logic          sram_ce,
-  output logic          sram_we,
-  output logic [5:0]    sram_addr,
-  output logic [255:0]  sram_wdata,
-  input  logic [255:0]  sram_rdata,
-  output logic          slot_valid,
-  output logic [255:0]  slot_data,
-  input  logic          slot_take
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            frame_start,
+  input  logic            flush,
+  input  logic [1:0]      shift,
+  input  logic            res_valid,
+  input  logic [2:0]      res_chan,
+  input  logic [7:0]      res_range,
+  input  logic [127:0]    res_data,
+  output logic            res_hold,
+  input  logic [3:0][5:0] partition_halves,
+  output logic [5:0]      halves_written,
+  output logic            sram_ce,
+  output logic            sram_we,
+  output logic [5:0]      sram_addr,
+  output logic [255:0]    sram_wdata,
+  input  logic [255:0]    sram_rdata,
+  output logic            slot_valid,
+  output logic [255:0]    slot_data,
+  input  logic            slot_take
 );
+
+  // frame start and flush, registered next to this SRAM
+  logic frame_start_q;
+  logic flush_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start_q <= 1'b0;
+      flush_q       <= 1'b0;
+    end else begin
+      frame_start_q <= frame_start;
+      flush_q       <= flush;
+    end
+  end
 
   // input register and spare
   logic         in_valid_q;
@@ -51,7 +67,7 @@ module mts_top_collect #(
   logic [7:0][3:0] shift_select_q;
 
   always_ff @(posedge clk) begin
-    if (frame_start) shift_select_q <= {8{4'b0001 << shift}};
+    if (frame_start_q) shift_select_q <= {8{4'b0001 << shift}};
   end
 
   mts_top_round u_round (
@@ -138,13 +154,13 @@ module mts_top_collect #(
   assign store       = head_valid & ~frame_done_q & ~complete & ~write_busy & (head_range == range_q);
   assign drop        = head_valid & (frame_done_q | (compared_q & head_late_q));
   assign pop         = store | drop;
-  assign force_write = (head_valid & ~frame_done_q & compared_q & head_ahead_q) | (flush & ~head_valid);
+  assign force_write = (head_valid & ~frame_done_q & compared_q & head_ahead_q) | (flush_q & ~head_valid);
   assign write_start = ~write_active_q & ~frame_done_q & (complete | force_write)
                      & writable_q & ~read_want;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) compared_q <= 1'b0;
-    else                       compared_q <= head_valid & ~pop & ~write_start;
+    if (!rst_n || frame_start_q) compared_q <= 1'b0;
+    else                         compared_q <= head_valid & ~pop & ~write_start;
   end
 
   // queue moves
@@ -157,7 +173,7 @@ module mts_top_collect #(
   assign spare_load = move & (~spare_valid_q | pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n || frame_start_q) begin
       in_valid_q     <= 1'b0;
       spare_valid_q  <= 1'b0;
       spare_select_q <= 1'b0;
@@ -213,7 +229,7 @@ module mts_top_collect #(
 
   // write burst
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n || frame_start_q) begin
       arrived_q      <= '0;
       range_q        <= '0;
       frame_done_q   <= 1'b0;
@@ -247,40 +263,57 @@ module mts_top_collect #(
     end
   end
 
+  logic [8:0] ranges_written_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start)                       ranges_written <= '0;
-    else if (write_active_q && write_word_q == 2'd3) ranges_written <= ranges_written + 9'd1;
+    if (!rst_n || frame_start_q)                     ranges_written_q <= '0;
+    else if (write_active_q && write_word_q == 2'd3) ranges_written_q <= ranges_written_q + 9'd1;
   end
+
+  assign halves_written = ranges_written_q[8:3];
 
   // Hold the partition while the range after this one could not be written yet. That
   // leaves this range and the next one, in the collection register, for the results
   // still in flight.
   assign res_hold = ahead >= 9'd15;
 
-  // Read into the link slot. Reads of one SRAM are at least three cycles apart (the read
-  // in flight, then the slot until the link takes it), so the registered permission is
-  // always up to date when it is used.
-  logic read_inflight_q;
-  logic read_issue;
-  logic readable_q;
-  logic beat_clk;
+  // A half may be read once every partition has written it. The four counts of written
+  // halves are copied here from across the die, and the decision is registered from the
+  // copies, two cycles behind the counts. Reads of one SRAM are at least three cycles
+  // apart (the read in flight, then the slot until the link takes it), so the registered
+  // permission is always up to date when it is used.
+  logic [3:0][5:0] filled_q;
+  logic [3:0]      half_ready;
+  logic            read_inflight_q;
+  logic            read_issue;
+  logic            readable_q;
+  logic            beat_clk;
 
   always_ff @(posedge clk) begin
-    readable_q <= halves_filled > read_count_q[10:5];
+    if (!rst_n || frame_start_q) filled_q <= '0;
+    else                         filled_q <= partition_halves;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_half_ready
+    assign half_ready[q] = filled_q[q] > read_count_q[10:5];
+  end
+
+  always_ff @(posedge clk) begin
+    readable_q <= &half_ready;
   end
 
   assign read_want  = ~slot_valid & ~read_inflight_q & readable_q;
   assign read_issue = read_want & ~write_active_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n || frame_start_q) begin
       read_count_q    <= '0;
       read_inflight_q <= 1'b0;
       slot_valid      <= 1'b0;
     end else begin
-      read_count_q    <= read_count_q + 11'(read_issue);
       read_inflight_q <= read_issue;
       slot_valid      <= read_inflight_q | (slot_valid & ~slot_take);
+      if (read_issue) read_count_q <= read_count_q + 11'd1;
     end
   end
 

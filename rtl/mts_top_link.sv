@@ -1,15 +1,11 @@
-// Beamformer link. A half of the reorder buffer is read out once all four partitions
-// have filled it, so the slowest partition's count of written ranges sets how many
-// halves may be read. The link takes the partitions' slots in frame order (range,
-// transmit, partition) into its output register and holds bf_valid with the data
-// until the beamformer takes the beat.
+// Beamformer link. The collectors read their SRAMs into one-beat slots, and the link
+// takes the slots in frame order (range, transmit, partition) into its output register
+// and holds bf_valid with the data until the beamformer takes the beat.
 module mts_top_link (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  frame_start,
-  input  logic [3:0][8:0]       ranges_written,
-  output logic [5:0]            halves_filled,
   input  logic [3:0]            slot_valid,
   input  logic [3:0][255:0]     slot_data,
   output logic [3:0]            slot_take,
@@ -20,16 +16,12 @@ module mts_top_link (
   output logic                  frame_sent
 );
 
-  // halves filled by all four partitions
-  logic [5:0] lower01;
-  logic [5:0] lower23;
-
-  assign lower01 = ranges_written[0][8:3] < ranges_written[1][8:3] ? ranges_written[0][8:3] : ranges_written[1][8:3];
-  assign lower23 = ranges_written[2][8:3] < ranges_written[3][8:3] ? ranges_written[2][8:3] : ranges_written[3][8:3];
+  // frame start from the sequencer, registered here
+  logic frame_start_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) halves_filled <= '0;
-    else                       halves_filled <= lower01 < lower23 ? lower01 : lower23;
+    if (!rst_n) frame_start_q <= 1'b0;
+    else        frame_start_q <= frame_start;
   end
 
   // beat counter {range, transmit, partition}
@@ -46,7 +38,7 @@ module mts_top_link (
 
   // output register
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
+    if (!rst_n || frame_start_q) begin
       beat_q     <= '0;
       bf_valid   <= 1'b0;
       frame_sent <= 1'b0;

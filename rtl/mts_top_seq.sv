@@ -54,6 +54,7 @@ module mts_top_seq (
   logic [3:0] done_seen_q;
   logic [3:0] gate_q;
   logic [3:0] gate_delay_q;
+  logic [3:0] flush_q;
   logic       datapath_gate_q;
   logic       datapath_gate_delay_q;
 
@@ -125,6 +126,7 @@ module mts_top_seq (
       shift                 <= 2'd0;
       gate_q                <= '1;
       gate_delay_q          <= '1;
+      flush_q               <= '0;
       datapath_gate_q       <= 1'b1;
       datapath_gate_delay_q <= 1'b1;
     end else begin
@@ -149,6 +151,8 @@ module mts_top_seq (
 
       gate_q                <= {4{cfg_window}} | ({4{open_next}} & ~done_seen_next);
       gate_delay_q          <= gate_q;
+      // The flush crosses the die to the collectors, which register it again.
+      flush_q               <= {4{open_q & ~starting_q & (firing_q == 2'd3)}} & done_seen_q;
       datapath_gate_q       <= open_next & (firing_next == 2'd3);
       datapath_gate_delay_q <= datapath_gate_q;
     end
@@ -157,44 +161,59 @@ module mts_top_seq (
   assign firing           = firing_q;
   assign gate_en          = gate_q;
   assign datapath_gate_en = datapath_gate_q;
-  assign flush            = {4{open_q & ~starting_q & (firing_q == 2'd3)}} & done_seen_q;
+  assign flush            = flush_q;
 
   // Counters. Each error counter keeps a flag for its largest value, which keeps the
-  // all-ones test out of the increment path.
+  // all-ones test out of the increment path, and one for an all-ones low byte, so that
+  // each byte increments on its own. The order error pulses come from the far
+  // partitions and are registered before they are counted.
+  logic [3:0]      order_err_q;
   logic [7:0]      frames_q;
   logic [15:0]     overrun_q;
   logic [15:0]     dropped_q;
   logic            overrun_max_q;
   logic            dropped_max_q;
+  logic            overrun_carry_q;
+  logic            dropped_carry_q;
   logic [3:0][7:0] order_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frames_q      <= '0;
-      overrun_q     <= '0;
-      dropped_q     <= '0;
-      overrun_max_q <= 1'b0;
-      dropped_max_q <= 1'b0;
-      order_q       <= '0;
+      frames_q        <= '0;
+      overrun_q       <= '0;
+      dropped_q       <= '0;
+      overrun_max_q   <= 1'b0;
+      dropped_max_q   <= 1'b0;
+      overrun_carry_q <= 1'b0;
+      dropped_carry_q <= 1'b0;
+      order_q         <= '0;
+      order_err_q     <= '0;
     end else begin
+      order_err_q <= part_order_err;
       if (close && firing_q == 2'd3) frames_q <= frames_q + 8'd1;
       if (cmd_clear) begin
-        overrun_q     <= '0;
-        dropped_q     <= '0;
-        overrun_max_q <= 1'b0;
-        dropped_max_q <= 1'b0;
-        order_q       <= '0;
+        overrun_q       <= '0;
+        dropped_q       <= '0;
+        overrun_max_q   <= 1'b0;
+        dropped_max_q   <= 1'b0;
+        overrun_carry_q <= 1'b0;
+        dropped_carry_q <= 1'b0;
+        order_q         <= '0;
       end else begin
         if (hold_strobe && !cfg_waiting && !overrun_max_q) begin
-          overrun_q     <= overrun_q + 16'd1;
-          overrun_max_q <= overrun_q == 16'hFFFE;
+          overrun_q[7:0]  <= overrun_q[7:0] + 8'd1;
+          if (overrun_carry_q) overrun_q[15:8] <= overrun_q[15:8] + 8'd1;
+          overrun_carry_q <= overrun_q[7:0] == 8'hFE;
+          overrun_max_q   <= overrun_q == 16'hFFFE;
         end
         if (drop_strobe && !dropped_max_q) begin
-          dropped_q     <= dropped_q + 16'd1;
-          dropped_max_q <= dropped_q == 16'hFFFE;
+          dropped_q[7:0]  <= dropped_q[7:0] + 8'd1;
+          if (dropped_carry_q) dropped_q[15:8] <= dropped_q[15:8] + 8'd1;
+          dropped_carry_q <= dropped_q[7:0] == 8'hFE;
+          dropped_max_q   <= dropped_q == 16'hFFFE;
         end
         for (int p = 0; p < 4; p++) begin
-          if (part_order_err[p] && !(&order_q[p])) order_q[p] <= order_q[p] + 8'd1;
+          if (order_err_q[p] && !(&order_q[p])) order_q[p] <= order_q[p] + 8'd1;
         end
       end
     end

@@ -5,7 +5,7 @@
 // their own root clock gate, which the sequencer opens around firings and
 // configuration writes.
 module troilite_mts #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = mts_config_pkg::CHANNELS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,25 +51,36 @@ module troilite_mts #(
     $error("troilite_mts supports CHANNELS = 6 or 8");
   end
 
+  // The hardened partition takes its channel count from the package, never from an override.
+  if (CHANNELS != mts_config_pkg::CHANNELS) begin : g_partition_check
+    $error("troilite_mts CHANNELS must equal mts_config_pkg::CHANNELS");
+  end
+
   localparam int TAG = $clog2(CHANNELS);
 
   // resets
-  logic core_rst_n_sync;
-  logic stage_rst_n;
-  logic seq_rst_n;
-  logic datapath_rst_n;
-  logic apb_rst_n;
+  logic [3:0] stream_rst_n_sync;
+  logic       link_rst_n_sync;
+  logic       stage_rst_n;
+  logic       seq_rst_n;
+  logic       datapath_rst_n;
+  logic [3:0] collect_rst_n;
+  logic       link_rst_n;
+  logic       apb_rst_n;
 
   mts_top_reset u_reset (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .pclk            (pclk),
-    .preset_n        (preset_n),
-    .core_rst_n_sync (core_rst_n_sync),
-    .stage_rst_n     (stage_rst_n),
-    .seq_rst_n       (seq_rst_n),
-    .datapath_rst_n  (datapath_rst_n),
-    .apb_rst_n       (apb_rst_n)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .preset_n          (preset_n),
+    .stream_rst_n_sync (stream_rst_n_sync),
+    .link_rst_n_sync   (link_rst_n_sync),
+    .stage_rst_n       (stage_rst_n),
+    .seq_rst_n         (seq_rst_n),
+    .datapath_rst_n    (datapath_rst_n),
+    .collect_rst_n     (collect_rst_n),
+    .link_rst_n        (link_rst_n),
+    .apb_rst_n         (apb_rst_n)
   );
 
   // APB registers
@@ -238,20 +249,21 @@ module troilite_mts #(
     .mirror     (mirror)
   );
 
-  // Sample streams. Valid and ready are cut by the reset synchronizer, so no transfer
-  // happens once rst_n falls, with or without a clock.
+  // Sample streams. Valid and ready are cut by the stream's own reset synchronizer, so
+  // no transfer happens once rst_n falls, with or without a clock. Each stream has a
+  // synchronizer of its own so that it can be placed at the stream's pins.
   logic [3:0]            smp_valid;
   logic [3:0][TAG-1:0]   smp_chan;
   logic [3:0][23:0]      smp_data;
   logic [3:0]            smp_ready;
 
-  assign smp_valid  = {smp3_valid, smp2_valid, smp1_valid, smp0_valid} & {4{core_rst_n_sync}};
+  assign smp_valid  = {smp3_valid, smp2_valid, smp1_valid, smp0_valid} & stream_rst_n_sync;
   assign smp_chan   = {smp3_chan[TAG-1:0], smp2_chan[TAG-1:0], smp1_chan[TAG-1:0], smp0_chan[TAG-1:0]};
   assign smp_data   = {smp3_data, smp2_data, smp1_data, smp0_data};
-  assign smp0_ready = smp_ready[0] & core_rst_n_sync;
-  assign smp1_ready = smp_ready[1] & core_rst_n_sync;
-  assign smp2_ready = smp_ready[2] & core_rst_n_sync;
-  assign smp3_ready = smp_ready[3] & core_rst_n_sync;
+  assign smp0_ready = smp_ready[0] & stream_rst_n_sync[0];
+  assign smp1_ready = smp_ready[1] & stream_rst_n_sync[1];
+  assign smp2_ready = smp_ready[2] & stream_rst_n_sync[2];
+  assign smp3_ready = smp_ready[3] & stream_rst_n_sync[3];
 
   // register stage next to each partition
   logic [3:0]             part_rst_n;
@@ -303,9 +315,7 @@ module troilite_mts #(
 
   assign scan_out = '0;
 
-  mts_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part0 (
+  mts_part u_part0 (
     .clk            (clk),
     .rst_n          (part_rst_n[0]),
     .smp_valid      (smp_valid[0]),
@@ -330,9 +340,7 @@ module troilite_mts #(
     .scan_out       (part_scan_out[0])
   );
 
-  mts_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part1 (
+  mts_part u_part1 (
     .clk            (clk),
     .rst_n          (part_rst_n[1]),
     .smp_valid      (smp_valid[1]),
@@ -357,9 +365,7 @@ module troilite_mts #(
     .scan_out       (part_scan_out[1])
   );
 
-  mts_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part2 (
+  mts_part u_part2 (
     .clk            (clk),
     .rst_n          (part_rst_n[2]),
     .smp_valid      (smp_valid[2]),
@@ -384,9 +390,7 @@ module troilite_mts #(
     .scan_out       (part_scan_out[2])
   );
 
-  mts_part #(
-    .CHANNELS (CHANNELS)
-  ) u_part3 (
+  mts_part u_part3 (
     .clk            (clk),
     .rst_n          (part_rst_n[3]),
     .smp_valid      (smp_valid[3]),
@@ -428,8 +432,7 @@ module troilite_mts #(
   );
 
   // reorder buffer, one SRAM per partition
-  logic [3:0][8:0]   ranges_written;
-  logic [5:0]        halves_filled;
+  logic [3:0][5:0]   halves_written;
   logic [3:0]        slot_valid;
   logic [3:0][255:0] slot_data;
   logic [3:0]        slot_take;
@@ -444,27 +447,27 @@ module troilite_mts #(
     mts_top_collect #(
       .CHANNELS (CHANNELS)
     ) u_collect (
-      .clk            (datapath_clk),
-      .rst_n          (datapath_rst_n),
-      .scan_en        (scan_en),
-      .frame_start    (frame_start),
-      .flush          (flush[p]),
-      .shift          (shift),
-      .res_valid      (res_valid[p]),
-      .res_chan       (3'(res_chan[p])),
-      .res_range      (res_range[p]),
-      .res_data       (res_data[p]),
-      .res_hold       (res_hold[p]),
-      .halves_filled  (halves_filled),
-      .ranges_written (ranges_written[p]),
-      .sram_ce        (sram_ce),
-      .sram_we        (sram_we),
-      .sram_addr      (sram_addr),
-      .sram_wdata     (sram_wdata),
-      .sram_rdata     (sram_rdata),
-      .slot_valid     (slot_valid[p]),
-      .slot_data      (slot_data[p]),
-      .slot_take      (slot_take[p])
+      .clk              (datapath_clk),
+      .rst_n            (collect_rst_n[p]),
+      .scan_en          (scan_en),
+      .frame_start      (frame_start),
+      .flush            (flush[p]),
+      .shift            (shift),
+      .res_valid        (res_valid[p]),
+      .res_chan         (3'(res_chan[p])),
+      .res_range        (res_range[p]),
+      .res_data         (res_data[p]),
+      .res_hold         (res_hold[p]),
+      .partition_halves (halves_written),
+      .halves_written   (halves_written[p]),
+      .sram_ce          (sram_ce),
+      .sram_we          (sram_we),
+      .sram_addr        (sram_addr),
+      .sram_wdata       (sram_wdata),
+      .sram_rdata       (sram_rdata),
+      .slot_valid       (slot_valid[p]),
+      .slot_data        (slot_data[p]),
+      .slot_take        (slot_take[p])
     );
 
     mts_sram_64x256 u_sram (
@@ -481,22 +484,21 @@ module troilite_mts #(
   logic link_valid;
 
   mts_top_link u_link (
-    .clk            (datapath_clk),
-    .rst_n          (datapath_rst_n),
-    .scan_en        (scan_en),
-    .frame_start    (frame_start),
-    .ranges_written (ranges_written),
-    .halves_filled  (halves_filled),
-    .slot_valid     (slot_valid),
-    .slot_data      (slot_data),
-    .slot_take      (slot_take),
-    .bf_ready       (bf_ready),
-    .bf_valid       (link_valid),
-    .bf_last        (bf_last),
-    .bf_data        (bf_data),
-    .frame_sent     (frame_sent)
+    .clk         (datapath_clk),
+    .rst_n       (link_rst_n),
+    .scan_en     (scan_en),
+    .frame_start (frame_start),
+    .slot_valid  (slot_valid),
+    .slot_data   (slot_data),
+    .slot_take   (slot_take),
+    .bf_ready    (bf_ready),
+    .bf_valid    (link_valid),
+    .bf_last     (bf_last),
+    .bf_data     (bf_data),
+    .frame_sent  (frame_sent)
   );
 
-  assign bf_valid = link_valid & core_rst_n_sync;
+  // bf_valid is cut by the link's own reset synchronizer, next to the link pins.
+  assign bf_valid = link_valid & link_rst_n_sync;
 
 endmodule

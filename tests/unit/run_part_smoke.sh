@@ -11,6 +11,7 @@ cd "$root" || exit 1
 
 list=$out/part_smoke.f
 cat > "$list" <<LIST
+rtl/mts_config_pkg.sv
 rtl/mts_icg.sv
 rtl/mts_sram_256x128.sv
 rtl/mts_part_sequencing.sv

@@ -40,9 +40,15 @@ for variant in "${variants[@]}"; do
   defines=()
   [ "$variant" = 6 ] && defines=(+define+SIX_CHANNELS)
 
+  # The channel count lives in the package: build each variant from its own copy.
+  mkdir -p "$out/config_$variant"
+  sed "s/localparam int CHANNELS = [0-9]*;/localparam int CHANNELS = $variant;/" rtl/mts_config_pkg.sv \
+    > "$out/config_$variant/mts_config_pkg.sv"
+  sed "s#^rtl/mts_config_pkg.sv\$#$out/config_$variant/mts_config_pkg.sv#" "$list" > "$out/top_smoke_$variant.f"
+
   obj=$out/verilator_$variant
   if verilator --binary --timing -j 8 --top-module troilite_mts_smoke_tb -Wno-fatal -Wno-lint -Wno-style \
-       "${defines[@]}" --Mdir "$obj" -o top_smoke -f "$list" > "$out/verilator_build_$variant.log" 2>&1; then
+       "${defines[@]}" --Mdir "$obj" -o top_smoke -f "$out/top_smoke_$variant.f" > "$out/verilator_build_$variant.log" 2>&1; then
     timeout 600 "$obj/top_smoke" > "$out/verilator_run_$variant.log" 2>&1
   else
     cp "$out/verilator_build_$variant.log" "$out/verilator_run_$variant.log"
@@ -57,7 +63,7 @@ for variant in "${variants[@]}"; do
     echo "four-state, $variant channels: FAIL, no simulator (set FOUR_STATE_SIM)"
     status=1
   else
-    timeout 3600 $sim -f "$list" --top troilite_mts_smoke_tb "${defines[@]}" > "$log" 2>&1
+    timeout 3600 $sim -f "$out/top_smoke_$variant.f" --top troilite_mts_smoke_tb "${defines[@]}" > "$log" 2>&1
     check "$log" "four-state, $variant channels"
   fi
 done

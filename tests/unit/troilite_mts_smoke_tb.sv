@@ -269,6 +269,8 @@ module troilite_mts_smoke_tb;
   // beamformer side
 
   int          beat_count = 0;
+  int          beat_run = 0;
+  int          longest_run = 0;
   bit          frame_checked = 1'b0;
   int          ready_percent = 100;
   bit          held_valid = 1'b0;
@@ -295,6 +297,10 @@ module troilite_mts_smoke_tb;
         if (bf_last !== (beat_count == BEATS - 1)) fail($sformatf("bf_last %b at beat %0d", bf_last, beat_count));
       end
       beat_count++;
+      beat_run++;
+      if (beat_run > longest_run) longest_run = beat_run;
+    end else begin
+      beat_run = 0;
     end
   end
 
@@ -576,9 +582,14 @@ module troilite_mts_smoke_tb;
         if (smp_valid !== 4'd0 && smp_ready !== 4'd0) fail("streams not stopped by a long link stall");
         ready_percent = 50;
         ticks(150);
+        longest_run = 0;
         ready_percent = 100;
       end
     join
+    // After the stall the link drains its backlog at one beat a cycle, for at least one
+    // half of every partition (128 beats).
+    if (longest_run < 128) fail($sformatf("longest run of back-to-back beats after the stall: %0d", longest_run));
+    else note($sformatf("longest run of back-to-back beats after the stall: %0d", longest_run));
 
     // an order break on stream 1 in firing 3, and the frame still completes
     order_break = 100;
