@@ -2,7 +2,7 @@
 #
 #   make synth-part floorplan-part place-part views-part check-part picture-part cts-part
 #   make ci-part equiv-part grt-part route-part eco-part final-part
-#   make synth-top floorplan-top place-top picture-top
+#   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
 #
 # A stage reruns when the content of its inputs changes: each has a stamp file holding a
@@ -276,20 +276,59 @@ $(PART_VIEWS)/mts_part.lef: $(PART_STAMPS)/views
 # troilite_mts
 TOP_BUILD := $(BUILD)/troilite_mts
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/troilite_mts/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/troilite_mts/base
+TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_FINAL := $(TOP_BUILD)/final
 TOP_SOURCES := $(RTL)
-TOP_FLOW := $(wildcard flow/troilite_mts/*) $(COMMON_FLOW) constraints/troilite_mts.sdc tools/flow.mk
 TOP_MACROS := $(PART_VIEWS)/mts_part.lef $(PART_VIEWS)/mts_part_slow.lib $(PART_VIEWS)/mts_part_fast.lib
+TOP_MACRO_LEFS := $(ASAP7_LEF)/fakeram7_64x256.lef $(PART_VIEWS)/mts_part.lef
 export TOP_BUILD
 
-.PHONY: synth-top floorplan-top place-top picture-top
+include tools/top.mk
+
+# The stock flow for the top, with the settings of the tools' own: $(1) targets and settings
+define top_orfs
+	$(call orfs,troilite_mts,$(TOP_TOOL_SETTINGS) $(1))
+endef
+
+# Inputs of each stage beside the database before it
+TOP_SETUP := flow/troilite_mts/config.mk flow/troilite_mts/outline.mk constraints/troilite_mts.sdc tools/flow.mk \
+             tools/top.mk tools/top_parts.tcl $(TOP_MACROS)
+TOP_FLOORPLAN_FLOW := $(TOP_SETUP) flow/troilite_mts/floorplan.tcl flow/troilite_mts/pdn.tcl flow/common/scan_swap.tcl
+TOP_PLACE_FLOW := $(TOP_SETUP) flow/troilite_mts/pins.tcl flow/troilite_mts/place_syncs.tcl flow/common/scan_stitch.tcl
+TOP_CTS_FLOW := $(TOP_SETUP) flow/troilite_mts/pre_cts.tcl flow/common/post_cts.tcl
+TOP_REPORT_FLOW := $(TOP_SETUP) flow/troilite_mts/report_corners.tcl
+
+# A step of the flow run as a script of its own: $(1) script, $(2) log name, $(3) settings
+define top_run
+	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)) \
+	    > /dev/null 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
+endef
+
+# Timing at both corners and the clock against the partitions': $(1) stage, $(2) parasitics
+define top_corners
+	$(call top_run,flow/troilite_mts/report_corners.tcl,$(1)_corners, \
+	    REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_DIR=$(TOP_REPORTS))
+	@cat $(TOP_REPORTS)/$(1)_corners.txt
+endef
+
+.PHONY: synth-top floorplan-top place-top picture-top cts-top grt-top route-top eco-top final-top
 synth-top: $(TOP_BUILD)/synth/troilite_mts.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(TOP_BUILD)/reports/placed_timing.txt
-picture-top: $(TOP_BUILD)/placed.png
+place-top: $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/3_place_corners.txt
+picture-top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
+cts-top: $(TOP_REPORTS)/4_cts_corners.txt
+grt-top: $(TOP_REPORTS)/5_1_grt_timing.txt
+route-top: $(TOP_RESULTS)/5_2_route.odb
+eco-top: $(TOP_RESULTS)/5_4_eco.odb
+final-top: $(TOP_REPORTS)/final_timing.txt
+
+# The partition's views, routed GDS and sign-off are read as they stand: views-part and
+# final-part make them, and no target here rebuilds the partition.
 
 # Synthesis, with the partitions as black boxes
-$(TOP_STAMPS)/synth: FORCE $(PART_VIEWS)/mts_part.lef
+$(TOP_STAMPS)/synth: FORCE
 	$(call stamp,$(TOP_SOURCES) tools/synth.tcl constraints/troilite_mts.sdc $(PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
 
 $(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
@@ -302,29 +341,112 @@ $(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
 
 # Floorplan, grid and scan swap
 $(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth/troilite_mts.v
-	$(call stamp,$(TOP_BUILD)/synth/troilite_mts.v $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+	$(call stamp,$(TOP_BUILD)/synth/troilite_mts.v $(TOP_FLOORPLAN_FLOW),$(DONT_USE_CELLS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/troilite_mts.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/troilite_mts.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call orfs,troilite_mts,do-1_synth do-floorplan)
+	$(call top_orfs,do-1_synth do-floorplan)
 
-# Placement
+# Placement, with the reset synchronizers fixed beside their pins, then a timing repair
+# on the legal placement, which takes its place
 $(TOP_STAMPS)/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW),$(DONT_USE_CELLS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
-	$(call orfs,troilite_mts,do-place)
+	$(call top_orfs,do-place do-3_6_place_repair_timing)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
 
 $(TOP_STAMPS)/placed: FORCE $(TOP_RESULTS)/3_place.odb
-	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW) $(TOP_MACROS),$(DONT_USE_CELLS))
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SETUP) flow/common/report_placed.tcl,$(DONT_USE_CELLS))
 
-$(TOP_BUILD)/reports/placed_timing.txt: $(TOP_STAMPS)/placed
-	$(call report,troilite_mts,3_place,$(TOP_BUILD)/placed.def,$(TOP_BUILD)/reports/placed.log)
+$(TOP_REPORTS)/placed_timing.txt: $(TOP_STAMPS)/placed
+	$(call report,troilite_mts,3_place,$(TOP_BUILD)/placed.def,$(TOP_REPORTS)/placed.log)
 	@cat $@
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/reports/placed_timing.txt
+$(TOP_BUILD)/placed.def: $(TOP_REPORTS)/placed_timing.txt
+
+$(TOP_STAMPS)/place_corners: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_REPORT_FLOW),)
+
+$(TOP_REPORTS)/3_place_corners.txt: $(TOP_STAMPS)/place_corners
+	$(call top_corners,3_place,placement)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
-	$(call picture,$<,$@,$(ASAP7_LEF)/fakeram7_64x256.lef $(PART_VIEWS)/mts_part.lef)
+	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
+
+# Clock tree, with timing repair after it
+$(TOP_STAMPS)/cts: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_FLOW),$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_orfs,do-cts)
+
+$(TOP_STAMPS)/cts_corners: FORCE $(TOP_RESULTS)/4_cts.odb
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_REPORT_FLOW),)
+
+$(TOP_REPORTS)/4_cts_corners.txt: $(TOP_STAMPS)/cts_corners
+	$(call top_corners,4_cts,placement)
+
+# Global route and its repair
+# Detailed routing starts only from a global route without overflow whose timing is within
+# the gate of flow/common/report_grt.tcl.
+$(TOP_STAMPS)/grt: FORCE $(TOP_RESULTS)/4_cts.odb
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) flow/troilite_mts/grt.tcl,$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	rm -f $(TOP_BUILD)/reports/asap7/troilite_mts/base/congestion*.rpt
+	$(call top_orfs,do-5_1_grt)
+
+$(TOP_STAMPS)/grt_report: FORCE $(TOP_RESULTS)/5_1_grt.odb
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETUP) flow/common/report_grt.tcl,)
+
+$(TOP_REPORTS)/5_1_grt_timing.txt: $(TOP_STAMPS)/grt_report
+	$(call top_run,flow/common/report_grt.tcl,5_1_grt_report,GRT_REPORTS=$(TOP_REPORTS))
+	@cat $@
+
+# Detailed route
+$(TOP_STAMPS)/route: FORCE $(TOP_REPORTS)/5_1_grt_timing.txt
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETUP),$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+	$(call top_orfs,do-5_2_route)
+
+# ECO on the routed database
+$(TOP_STAMPS)/eco: FORCE $(TOP_RESULTS)/5_2_route.odb
+	$(call stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_SETUP) flow/common/eco.tcl,$(DONT_USE_CELLS))
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
+	$(call top_run,flow/common/eco.tcl,5_4_eco,ECO_REPORTS=$(TOP_REPORTS))
+
+# Fill, final database, GDS with the partitions' merged in, and the DEF for sign-off
+$(TOP_STAMPS)/final: FORCE $(TOP_RESULTS)/5_4_eco.odb
+	$(call stamp,$(TOP_RESULTS)/5_4_eco.odb $(PART_FINAL)/mts_part.gds $(TOP_SETUP) flow/common/fill.tcl \
+	    flow/common/final.tcl flow/troilite_mts/final_rc.tcl,)
+
+$(TOP_FINAL)/troilite_mts.def: $(TOP_STAMPS)/final
+	$(call top_run,flow/common/fill.tcl,5_5_fill,)
+	$(call top_orfs,do-5_route.sdc do-finish do-gds)
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/troilite_mts.gds
+	$(call top_run,flow/common/final.tcl,6_final_def,FINAL_DEF=$@.new FINAL_REPORTS=$(TOP_REPORTS))
+	mv $@.new $@
+
+$(TOP_FINAL)/troilite_mts.gds: $(TOP_FINAL)/troilite_mts.def
+
+$(TOP_STAMPS)/final_corners: FORCE $(TOP_FINAL)/troilite_mts.def
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_REPORT_FLOW),)
+
+$(TOP_REPORTS)/6_final_corners.txt: $(TOP_STAMPS)/final_corners
+	$(call top_corners,6_final,extraction)
+
+$(TOP_REPORTS)/final_timing.txt: $(TOP_FINAL)/troilite_mts.def $(TOP_REPORTS)/6_final_corners.txt
+	@cat $@
+
+$(TOP_BUILD)/final.png: $(TOP_FINAL)/troilite_mts.def
+	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
+
+# Own checks and CI
+-include checks.mk
+include ci.mk

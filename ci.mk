@@ -1,0 +1,36 @@
+# Checks of every landing: function, the partition's flow through placement, equivalence,
+# early sign-off of both levels and the floorplan rules
+CI_BUILD := $(BUILD)/ci
+SIGNOFF_CORES := 7
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q model/test_mts_model.py
+
+# Both levels side by side: the bench, coverage and mutants of the top's draw and of the partition's
+ci-function:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/troilite_mts.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CI_BUILD)/troilite_mts_function > $(CI_BUILD)/troilite_mts_function.log 2>&1 & top=$$!; \
+	signoff run signoff/mts_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CI_BUILD)/mts_part_function > $(CI_BUILD)/mts_part_function.log 2>&1 & part=$$!; \
+	wait $$top; top_status=$$?; wait $$part; part_status=$$?; \
+	tail -n 12 $(CI_BUILD)/troilite_mts_function.log $(CI_BUILD)/mts_part_function.log; \
+	test $$top_status -eq 0 -a $$part_status -eq 0
+
+ci-flow: ci-part equiv-part place-part check-part check-test
+
+ci-early: place-part synth-top
+	signoff run signoff/mts_part.toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
+	signoff run signoff/troilite_mts.toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
+
+# Layout pictures for the README, from the routed levels
+.PHONY: doc-pictures
+doc-pictures: doc/images/mts_part.png
+
+doc/images/mts_part.png: $(PART_BUILD)/final/mts_part.def
+	@mkdir -p $(@D) $(BUILD)/pictures
+	PICTURE_WIDTH=640 $(call picture,$<,$(BUILD)/pictures/mts_part.png,$(PART_MACRO_LEF))
+	cp $(BUILD)/pictures/mts_part.png $@
