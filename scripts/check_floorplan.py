@@ -318,13 +318,21 @@ def check_chains(settings, components, masters, nets, pins, failures):
 def report(failures, figures):
     for name, value in figures.items():
         print(f"{name}: {value:.4f}" if isinstance(value, float) else f"{name}: {value}")
+    if "utilization" in figures:
+        print(f"FIGURE partition_utilization_pct {100.0 * figures['utilization']:.2f}")
     for failure in failures[:50]:
         print(f"FAIL {failure}")
     if len(failures) > 50:
         print(f"FAIL ... and {len(failures) - 50} more")
     print("floorplan check: " + ("FAILED" if failures else "passed"))
+    print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    try:
+        sys.exit(main(sys.argv))
+    except (OSError, KeyError, AttributeError, ValueError) as error:
+        print(f"cannot run: {error}")
+        print("FAIL")
+        sys.exit(2)

@@ -1,0 +1,95 @@
+# Checks of our own, beyond what sign-off measures. Include at the end of the Makefile.
+#
+#   make check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part
+#   make check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
+#   make checks        every check whose inputs exist, and a list of those left out
+#   make checks-test   each check on damaged inputs, which it must fail
+#
+# Each check prints FIGURE lines and ends with PASS or FAIL. A check that cannot run (a
+# missing file, a tool that fails) ends with FAIL too and exits with 2. Results go to
+# build/checks.
+
+CHECKS_BUILD := $(BUILD)/checks
+TOP_FINAL_DEF := $(TOP_BUILD)/final/troilite_mts.def
+PART_LEF := $(PART_VIEWS)/mts_part.lef
+
+# Parasitics for flat timing, one file a corner: CORNER=FILE, and the top netlist
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= slow=$(TOP_RESULTS)/6_final.spef fast=$(TOP_RESULTS)/6_final.spef
+FLAT_PART_SPEF ?= slow=$(PART_RESULTS)/6_final.spef fast=$(PART_RESULTS)/6_final.spef
+
+# A check: $(1) name of its record in build/checks, $(2) command
+define check_run
+	@mkdir -p $(CHECKS_BUILD)
+	$(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).txt
+endef
+
+.PHONY: checks checks-part checks-top checks-test check-scan check-idle-power \
+        check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part \
+        check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
+
+# Partition
+check-scan-part: $(PART_FINAL)/mts_part.def
+	$(call check_run,scan_part,python3 scripts/check_scan_shift.py mts_part)
+
+check-slvt-part: $(PART_FINAL)/mts_part.def
+	$(call check_run,slvt_part,python3 scripts/check_slvt.py $<)
+
+check-idle-power-part: $(PART_FINAL)/mts_part.def
+	$(call check_run,idle_power_part,python3 scripts/check_idle_power.py mts_part)
+
+# The figure is the floorplan check's own, on the placed base netlist.
+check-utilization-part: $(PART_REPORTS)/floorplan_check.txt
+	@mkdir -p $(CHECKS_BUILD)
+	@grep -E '^(FIGURE partition_utilization_pct|PASS|FAIL)' $< | tee $(CHECKS_BUILD)/utilization_part.txt
+	@grep -q '^FIGURE partition_utilization_pct' $< && grep -qx PASS $< \
+	    || { echo "cannot run: $< has no utilization figure"; echo FAIL; exit 2; }
+
+# RTL
+check-reset-x:
+	$(call check_run,reset_x,bash scripts/check_reset_x.sh)
+
+# Top: these need the routed top and fail until it exists
+check-scan-top:
+	$(call check_run,scan_top,python3 scripts/check_scan_shift.py troilite_mts)
+
+check-slvt:
+	$(call check_run,slvt,python3 scripts/check_slvt.py $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF))
+
+check-idle-power-top:
+	$(call check_run,idle_power_top,python3 scripts/check_idle_power.py troilite_mts)
+
+check-channels:
+	$(call check_run,channels,python3 scripts/check_channels.py $(TOP_FINAL_DEF) $(PART_LEF))
+
+check-flat-timing:
+	$(call check_run,flat_timing,python3 scripts/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
+	    $(addprefix --top-spef ,$(FLAT_TOP_SPEF)) $(addprefix --part-spef ,$(FLAT_PART_SPEF)))
+
+# Groups
+check-scan: check-scan-part check-scan-top
+
+check-idle-power: check-idle-power-part check-idle-power-top
+
+checks-part: check-reset-x check-utilization-part check-slvt-part check-scan-part check-idle-power-part
+
+checks-top: check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top
+
+# The top's checks join once its final DEF exists. Until then they are listed as not run.
+checks: checks-part
+ifneq ($(wildcard $(TOP_FINAL_DEF)),)
+checks: checks-top
+else
+	@echo "not run: check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top"
+	@echo "    ($(TOP_FINAL_DEF) is not built yet; make checks-top fails until it is)"
+endif
+
+# Each check on damaged inputs
+checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def
+	bash scripts/test_check_reset_x.sh
+	bash scripts/test_check_utilization.sh $(PART_BUILD)/placed.def
+	bash scripts/test_check_slvt.sh $(PART_FINAL)/mts_part.def
+	bash scripts/test_check_scan_shift.sh $(PART_RESULTS)/6_final.v
+	bash scripts/test_check_idle_power.sh
+	bash scripts/test_check_channels.sh $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF),$(TOP_BUILD)/placed.def) $(PART_LEF)
+	bash scripts/test_check_flat_timing.sh

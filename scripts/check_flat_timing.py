@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Flat timing and clock skew of troilite_mts across the hierarchy, in OpenSTA.
+
+usage: check_flat_timing.py [--top-netlist FILE] [--part-netlist FILE]
+                            [--top-spef CORNER=FILE ...] [--part-spef CORNER=FILE ...]
+                            [--no-top-parasitics] [--corner CORNER ...] [--build DIR]
+"""
+import argparse
+import re
+import subprocess
+import sys
+import traceback
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build"
+NLDM = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+SKEW_LIMIT_PS = 100.0
+CORNERS = {"slow": "SS", "fast": "FF"}
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+MACROS = ("fakeram_256x128", "fakeram7_64x256")
+FINAL = "results/asap7/{level}/base/6_final.{suffix}"
+
+
+class CannotRun(Exception):
+    pass
+
+
+def need(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"missing {path}")
+    return path
+
+
+def corner_files(pairs, default):
+    files = {corner: default for corner in CORNERS}
+    for pair in pairs or []:
+        corner, _, path = pair.partition("=")
+        if corner not in CORNERS or not path:
+            raise CannotRun(f"bad parasitics argument {pair}, expected CORNER=FILE with CORNER in {', '.join(CORNERS)}")
+        files[corner] = Path(path)
+    return files
+
+
+def corner_libs(corner):
+    libs = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        for group in CELL_GROUPS:
+            found = sorted(NLDM.glob(f"asap7sc7p5t_{group}_{vt}_{CORNERS[corner]}_nldm_2*.lib*"))
+            if not found:
+                raise CannotRun(f"no {corner} {group} {vt} Liberty in {NLDM}")
+            libs.append(found[0])
+    return libs + [need(NLDM / f"{macro}.lib") for macro in MACROS]
+
+
+def partition_instances(netlist):
+    names = re.findall(r"^\s*mts_part\s+\\?(\S+)\s*\(", netlist.read_text(), re.M)
+    if not names:
+        raise CannotRun(f"{netlist}: no mts_part instance")
+    return names
+
+
+def clock_skew(text, clock, log):
+    """Worst skew of a clock between related registers, setup or hold, from the latencies
+    and the pessimism removal alone: report_clock_skew adds the uncertainty."""
+    skews = []
+    for check in ("setup", "hold"):
+        block = re.search(rf"^SKEW {check}\n(.*?)^SKEW ", text, re.S | re.M)
+        section = block and re.search(rf"^Clock {clock}\n(.*?)^\s*-?\d+\.\d+ {check} skew", block.group(1), re.S | re.M)
+        if not section:
+            raise CannotRun(f"no {check} skew of {clock} in {log}")
+        terms = re.findall(r"^\s*(-?\d+\.\d+) (?:source latency|target latency|CRPR)", section.group(1), re.M)
+        skews.append(abs(sum(map(float, terms))))
+    return max(skews)
+
+
+# One corner a session, in the func mode of the top's constraints. The partition's netlist
+# stands in for every mts_part instance, and its parasitics are read once for each.
+def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, work):
+    lines = [f"read_liberty {lib}" for lib in corner_libs(corner)]
+    lines += [
+        f"read_verilog {part_netlist}",
+        f"read_verilog {top_netlist}",
+        "link_design troilite_mts",
+        "set ::SIGNOFF_MODE func",
+        "set ::clock_tree_built 1",
+        f"read_sdc {ROOT / 'constraints/troilite_mts.sdc'}",
+        "set_propagated_clock [all_clocks]",
+    ]
+    if top_spef:
+        lines.append(f"read_spef {top_spef}")
+    for instance in instances:
+        lines.append(f"read_spef -path {instance} {part_spef}")
+    lines += [
+        "report_parasitic_annotation -report_unannotated",
+        'puts "SETUP [format %.1f [worst_slack -max]]"',
+        'puts "SETUP_TNS [format %.1f [total_negative_slack -max]]"',
+        'puts "HOLD [format %.1f [worst_slack -min]]"',
+        'puts "HOLD_TNS [format %.1f [total_negative_slack -min]]"',
+        'puts "SKEW setup"',
+        "report_clock_skew -setup -digits 1",
+        'puts "SKEW hold"',
+        "report_clock_skew -hold -digits 1",
+        'puts "SKEW done"',
+        "report_clock_latency -digits 1",
+        "report_checks -path_delay max -group_path_count 5 -digits 1",
+        "report_checks -path_delay min -group_path_count 5 -digits 1",
+        'puts "FLAT DONE"',
+    ]
+    script = work / f"flat_{corner}.tcl"
+    script.write_text("\n".join(lines) + "\n")
+    log = work / f"flat_{corner}.log"
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
+                                    stdout=out, stderr=subprocess.STDOUT, timeout=3600, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"sta timed out, see {log}")
+    text = log.read_text()
+    if result.returncode != 0 or "FLAT DONE" not in text:
+        raise CannotRun(f"sta failed at the {corner} corner, see {log}")
+    figures = {}
+    for name in ("SETUP", "SETUP_TNS", "HOLD", "HOLD_TNS"):
+        match = re.search(rf"^{name} (\S+)$", text, re.M)
+        if not match:
+            raise CannotRun(f"no {name.lower()} slack in {log}")
+        figures[name] = float(match.group(1))
+    # The checked skew is the spread of clk's latency over every register and SRAM clock
+    # pin of the hierarchy. The worst related pair is reported beside it: that pairing also
+    # counts the clock gates' enable checks, whose gates stand at the root on purpose.
+    figures["SKEW"] = clock_skew(text, "clk", log)
+    spread = re.search(r"^SKEW done\n.*?^Clock clk\n(.*?)(?=^Clock |\Z)", text, re.S | re.M)
+    spreads = re.findall(r"^\s+(\d+\.\d+) skew$", spread.group(1), re.M) if spread else []
+    if not spreads:
+        raise CannotRun(f"no clk latency in {log}")
+    figures["SPREAD"] = max(map(float, spreads))
+    figures["EARLIEST"], figures["LATEST"] = (re.findall(r"network latency (\S+)", spread.group(1)) + ["?", "?"])[:2]
+    listed = re.search(r"^Found \d+ unannotated drivers\.\n((?: \S+\n)*)", text, re.M)
+    drivers = listed.group(1).split() if listed else []
+    figures["UNANNOTATED"] = [pin for pin in drivers if not dangling(pin, top_netlist, part_netlist, instances)]
+    return figures
+
+
+def connections(netlist, cache={}):
+    """Net of each instance pin, and how many pins each net joins, in a flat netlist."""
+    if netlist not in cache:
+        text = Path(netlist).read_text()
+        pins = {}
+        joins = {}
+        for instance, body in re.findall(r"^\s*\S+\s+(\\?\S+)\s*\((.*?)\);", text, re.S | re.M):
+            for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+                net = net.strip()
+                pins[(instance.lstrip("\\"), pin)] = net
+                joins[net] = joins.get(net, 0) + 1
+        ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?(\S+);", text, re.M))
+        cache[netlist] = (pins, joins, ports)
+    return cache[netlist]
+
+
+def dangling(pin, top_netlist, part_netlist, instances):
+    """Whether a driver's pin has no net or a net that nothing else joins: such a net has
+    no parasitics to annotate."""
+    path = pin.split("/")
+    if len(path) < 2:
+        return False
+    netlist = part_netlist if len(path) == 3 and path[0] in instances else top_netlist
+    pins, joins, ports = connections(netlist)
+    net = pins.get((path[-2], path[-1]))
+    return not net or (joins.get(net, 0) == 1 and net.split("[")[0] not in ports)
+
+
+def check(args):
+    top_netlist = need(args.top_netlist or BUILD / "troilite_mts" / FINAL.format(level="troilite_mts", suffix="v"))
+    part_netlist = need(args.part_netlist or BUILD / "mts_part" / FINAL.format(level="mts_part", suffix="v"))
+    part_spefs = corner_files(args.part_spef, BUILD / "mts_part" / FINAL.format(level="mts_part", suffix="spef"))
+    top_spefs = corner_files(args.top_spef, BUILD / "troilite_mts" / FINAL.format(level="troilite_mts", suffix="spef"))
+    corners = args.corner or list(CORNERS)
+    for corner in corners:
+        if corner not in CORNERS:
+            raise CannotRun(f"unknown corner {corner}")
+        need(part_spefs[corner])
+        if not args.no_top_parasitics:
+            need(top_spefs[corner])
+    instances = partition_instances(top_netlist)
+    work = Path(args.build or BUILD / "checks" / "flat_timing")
+    work.mkdir(parents=True, exist_ok=True)
+
+    def run(corner):
+        top_spef = None if args.no_top_parasitics else top_spefs[corner]
+        return session(corner, top_netlist, part_netlist, top_spef, part_spefs[corner], instances, work)
+
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        results = dict(zip(corners, pool.map(run, corners)))
+
+    print(f"troilite_mts flat with {len(instances)} x mts_part ({', '.join(instances)}), func mode")
+    if args.no_top_parasitics:
+        print("the top is timed without parasitics: its wires are ideal")
+    faults = []
+    for corner, figures in results.items():
+        print(f"{corner}: setup {figures['SETUP']:.1f} ps (tns {figures['SETUP_TNS']:.1f}), "
+              f"hold {figures['HOLD']:.1f} ps (tns {figures['HOLD_TNS']:.1f}), clk latency spread "
+              f"{figures['SPREAD']:.1f} ps (worst related pair {figures['SKEW']:.1f} ps), "
+              f"{len(figures['UNANNOTATED'])} loaded drivers without parasitics")
+        print(f"{corner}: clk earliest at {figures['EARLIEST']}, latest at {figures['LATEST']}")
+        print(f"FIGURE flat_setup_wns_ps_{corner} {figures['SETUP']:.1f}")
+        print(f"FIGURE flat_hold_wns_ps_{corner} {figures['HOLD']:.1f}")
+        print(f"FIGURE flat_clock_skew_ps_{corner} {figures['SPREAD']:.1f}")
+        print(f"FIGURE flat_clock_pair_skew_ps_{corner} {figures['SKEW']:.1f}")
+        if figures["SETUP"] < 0:
+            faults.append(f"{corner}: setup slack {figures['SETUP']:.1f} ps")
+        if figures["HOLD"] < 0:
+            faults.append(f"{corner}: hold slack {figures['HOLD']:.1f} ps")
+        if figures["SPREAD"] > SKEW_LIMIT_PS:
+            faults.append(f"{corner}: clk latency spreads by {figures['SPREAD']:.1f} ps, over {SKEW_LIMIT_PS:.0f} ps")
+        if figures["UNANNOTATED"] and not args.no_top_parasitics:
+            faults.append(f"{corner}: {len(figures['UNANNOTATED'])} loaded drivers have no parasitics, such as "
+                          + ", ".join(figures["UNANNOTATED"][:3]))
+    # Without the top's parasitics the run only tries the scripts on a top that is not
+    # routed yet, so it never passes.
+    if args.no_top_parasitics:
+        faults.append("the top has no parasitics, so these figures do not sign off")
+    for fault in faults:
+        print(fault)
+    return not faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--part-netlist")
+    parser.add_argument("--top-spef", action="append")
+    parser.add_argument("--part-spef", action="append")
+    parser.add_argument("--no-top-parasitics", action="store_true")
+    parser.add_argument("--corner", action="append")
+    parser.add_argument("--build")
+    args = parser.parse_args()
+    try:
+        ok = check(args)
+    except CannotRun as error:
+        print(f"cannot run: {error}")
+        print("FAIL")
+        return 2
+    except Exception as error:
+        traceback.print_exc()
+        print(f"cannot run: {type(error).__name__}: {error}")
+        print("FAIL")
+        return 2
+    print("PASS" if ok else "FAIL")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
