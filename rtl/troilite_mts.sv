@@ -308,12 +308,11 @@ module troilite_mts #(
     );
   end
 
-  // Partitions, west to east. Their scan chains are stitched in the layout.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Partitions, west to east. Their chains come out on scan_out[15:0]; the top's own
+  // chains 16 to 19 are stitched in the layout.
   logic [3:0][3:0] part_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  assign scan_out = {4'b0000, part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0]};
 
   mts_part u_part0 (
     .clk            (clk),
