@@ -74,7 +74,8 @@ export PART_BUILD PART_VIEWS
 
 # Inputs of each stage beside the database before it
 PART_SETUP := flow/mts_part/config.mk flow/mts_part/outline.mk constraints/mts_part.sdc tools/flow.mk
-PART_FLOORPLAN_FLOW := $(PART_SETUP) flow/mts_part/floorplan.tcl flow/mts_part/pdn.tcl flow/common/scan_swap.tcl
+PART_FLOORPLAN_FLOW := $(PART_SETUP) flow/mts_part/floorplan.tcl flow/mts_part/pdn.tcl flow/mts_part/pdn_trim.tcl \
+                       flow/common/scan_swap.tcl
 PART_GPLACE_FLOW := $(PART_SETUP) flow/mts_part/pins.tcl flow/common/scan_stitch.tcl
 PART_CTS_FLOW := $(PART_SETUP) flow/common/pre_cts.tcl flow/common/post_cts.tcl
 PART_CI_FLOW := $(PART_SETUP) flow/common/check_constraints.tcl flow/common/check_layout.tcl

@@ -62,18 +62,31 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# Port budgets
+# In shift clk runs at 100 MHz, and its ports get half of that period. pclk runs at 100 MHz
+# in every mode, so APB keeps its 4 ns a side, which leaves the combinational read from
+# apb_addr to apb_rdata its 2 ns.
+if {$mode eq "shift"} {
+    set stream_budget 5000.0
+    set link_budget 5000.0
+} else {
+    set stream_budget 355.0
+    set link_budget 445.0
+}
+set apb_budget 4000.0
+
 # Sample streams and firing strobe on clk
 set clk_outside [at_mean_arrival clk]
 set streams [ports_named {smp?_valid smp?_chan* smp?_data* fire} in]
-set_input_delay {*}$clk_outside -max 355 $streams
+set_input_delay {*}$clk_outside -max $stream_budget $streams
 set_input_delay {*}$clk_outside -min 0 $streams
-set_output_delay {*}$clk_outside -max 355 [ports_named {smp?_ready} out]
+set_output_delay {*}$clk_outside -max $stream_budget [ports_named {smp?_ready} out]
 set_output_delay {*}$clk_outside -min 0 [ports_named {smp?_ready} out]
 
 # Beamformer link on clk
-set_input_delay {*}$clk_outside -max 445 [get_ports bf_ready]
+set_input_delay {*}$clk_outside -max $link_budget [get_ports bf_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports bf_ready]
-set_output_delay {*}$clk_outside -max 445 [ports_named {bf_*} out]
+set_output_delay {*}$clk_outside -max $link_budget [ports_named {bf_*} out]
 set_output_delay {*}$clk_outside -min 0 [ports_named {bf_*} out]
 
 # Scan on clk: chains 0 to 18, with half the period outside
@@ -90,9 +103,9 @@ set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
 # APB on pclk
 set pclk_outside [at_mean_arrival pclk]
-set_input_delay {*}$pclk_outside -max 4000 [ports_named {apb_*} in]
+set_input_delay {*}$pclk_outside -max $apb_budget [ports_named {apb_*} in]
 set_input_delay {*}$pclk_outside -min 0 [ports_named {apb_*} in]
-set_output_delay {*}$pclk_outside -max 4000 [ports_named {apb_*} out]
+set_output_delay {*}$pclk_outside -max $apb_budget [ports_named {apb_*} out]
 set_output_delay {*}$pclk_outside -min 0 [ports_named {apb_*} out]
 
 # Scan on pclk: chain 19
@@ -101,16 +114,23 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$pclk_outside -max [expr {$pclk_period / 2.0}] [get_ports {scan_out[19]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[19]}]
 
-# Scan in the other modes
-# Scan data and the scan enable move only in shift, at 100 MHz. Outside shift their
-# paths get eleven clk cycles for setup (the shift period) and keep the same-edge hold.
+# Scan ports outside shift
+# Outside shift, scan_in reaches only the scan inputs of flops whose scan enable is low,
+# and scan_out carries nothing that the interface defines. The sign-off equivalence check
+# proves the netlist with scan_en at 0 equal to the RTL, which never reads scan_in, so
+# these setup paths are false. Their hold checks stay.
 if {$mode ne "shift"} {
-    set scan_inputs [concat [get_ports scan_en] [ports_named {scan_in*} in]]
-    set scan_outputs [ports_named {scan_out*} out]
-    set_multicycle_path -setup 11 -from $scan_inputs
-    set_multicycle_path -hold 10 -from $scan_inputs
-    set_multicycle_path -setup 11 -to $scan_outputs
-    set_multicycle_path -hold 10 -to $scan_outputs
+    set_false_path -setup -from [ports_named {scan_in*} in]
+    set_false_path -setup -to [ports_named {scan_out*} out]
+}
+
+# Scan enable in the flow's own mode
+# The flow leaves scan_en free so that shift paths get hold repair. It moves only in
+# shift, where both clocks run at 100 MHz, so its paths get half the shift period here,
+# as in the shift mode, instead of half the func period. The sign-off modes hold it by
+# case analysis in func and time it at 100 MHz in shift.
+if {$mode eq "flow"} {
+    set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # Resets

@@ -26,6 +26,7 @@ export MACRO_ROWS_HALO_X = 6
 # the channel mouths overflowed in global routing.
 export MACRO_ROWS_HALO_Y = 4
 export PDN_TCL = $(PROJECT_ROOT)/flow/mts_part/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/mts_part/pdn_trim.tcl
 
 # Pins
 export IO_PLACER_H = M4

@@ -32,6 +32,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/troilite_mts/pins.tcl
 
 # Placement and scan
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/troilite_mts/place_syncs.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} \
                      {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] pclk}
@@ -39,12 +40,25 @@ export SCAN_NOT_LAST = *stage_q\[0\]*
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/troilite_mts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/troilite_mts/grt.tcl
+
+# Gate to detailed routing, and the ECO's trigger, in ps
+export ROUTE_GATE_SETUP = -25
+export ROUTE_GATE_HOLD = -5
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+
+# Final report and GDS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/troilite_mts/final_rc.tcl
+export ADDITIONAL_GDS = $(PART_BUILD)/final/mts_part.gds

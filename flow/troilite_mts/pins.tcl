@@ -36,5 +36,16 @@ dict for {stream names} $streams {
     set right [expr {[tcl::mathfunc::max {*}$high] / $dbu + 1.0}]
     set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $left]-[format %.3f $right]
 }
-set_io_pin_constraint -pin_names $link -region top:*
+# The link's pins stand over the gap between the second and third reorder SRAMs, where its
+# output registers gather the four read buses, so that no wire to a pin runs over an SRAM.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        lappend srams [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set srams [lsort -integer -index 0 $srams]
+set link_left [expr {[lindex $srams 1 1] / $dbu + 5.0}]
+set link_right [expr {[lindex $srams 2 0] / $dbu - 5.0}]
+set_io_pin_constraint -pin_names $link -region top:[format %.3f $link_left]-[format %.3f $link_right]
 set_io_pin_constraint -pin_names $west -region left:*
