@@ -1,0 +1,2 @@
+# laypnr: no crosstalk cures (kept in the database for the later steps)
+set_signoff_parts -noise_cures 0
