@@ -22,7 +22,7 @@ ci-function:
 
 ci-flow: ci-part equiv-part place-part check-part check-test
 
-ci-early: place-part synth-top
+ci-early: place-part views-part synth-top
 	signoff run signoff/mts_part.toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
 	signoff run signoff/troilite_mts.toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
 

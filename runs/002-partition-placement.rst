@@ -9,7 +9,7 @@ a core of 108.27 um (401 rows), so the die is 187.92 x 110.43 um. The logic
 band above the SRAMs is only about 24 um high, because the real cell area is
 far below the plan's first estimate of 4,000 um2.
 
-First placement (commit 0a348c5): WNS +38.0 ps at SS with the 25 ps
+First placement (a trial of the flow before commit 0a348c5): WNS +38.0 ps at SS with the 25 ps
 uncertainty, 5% derates, 10% on the SRAMs, scan flops and clock gates in. The
 utilization by the plan's definition was 53.2% (2,589 um2 of cells, taps and
 repair buffers included, over 4,867 um2). The global-route estimate used 24%
@@ -44,3 +44,7 @@ pins hung on one register leaf net. Each SRAM now gets its own leaf buffer.
 Note that at 54% by the plan's definition the rows above the SRAMs are about
 70% full, because the definition counts the keep-outs and side margins as
 placeable. The final revision's 8% of extra logic has to fit into this band.
+
+With the 4 um keep-out the placed setup reads -11.3 ps at SS (TNS -13.5 ps,
+commit 3f72006), within the 5% of the period that placement is held to, and
+the routed partition closes with margin.

@@ -208,3 +208,10 @@ reason = "command bits held on the APB side while the request is up; the core si
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are words, so the two low byte-address bits are ignored"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data into the partitions' chains; in func mode scan_en is 0, so no flop selects its scan input, as the equivalence check with scan_en at 0 shows, and the SDC keeps only the hold check of these ports"

@@ -1,0 +1,34 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps, setup at SS and
+hold at FF unless marked, from the flow's own reports or, where the source says
+so, from the sign-off command. Records of the runs are beside this file, and
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level.
+
+==========  ==============  ============  =======  =========  =========  ========  =====  ===================
+commit      level           stage         WNS      TNS        hold       overflow  DRC    cells, area
+==========  ==============  ============  =======  =========  =========  ========  =====  ===================
+592a5ee     mts_part        synthesis     (met)    -          -          -         -      12,650
+a9a77da     troilite_mts    synthesis     -15      -          -          -         -      17,370
+trial       mts_part        placed        +38.0    0          +15.1 SS   42 edges  -      2,589 um2
+0a348c5     troilite_mts    placed        -400.2   -12,492    +41.4 SS   22 edges  -      29,274
+56274e8     mts_part        sign-off      +43.9    0          +12.3      0         0      14,087, 2,627 um2
+2f7d91f     troilite_mts    placed        -581.3   -4,788     -          -         -      30,058
+2f7d91f     troilite_mts    routed        -0.5     -0.5       +20.7      0         30     31,110, 4,927 um2
+3f72006     mts_part        placed        -11.3    -13.5      +15.1 SS   -         -      2,588 um2
+3f72006     mts_part        sign-off      +43.9    0          +12.3      0         0      14,087, 2,627 um2
+3f72006     troilite_mts    routed        +25.1    0          +15.7      0         -      26,677, 4,618 um2
+==========  ==============  ============  =======  =========  =========  ========  =====  ===================
+
+The trial placement ran before the SRAM keep-out went from 2 to 4 um and
+before the global router's reserve was lowered, on the same RTL as 0a348c5.
+
+Records:
+
+- ``001-first-synthesis.rst``: cell counts and the channel count
+- ``002-partition-placement.rst``: the partition's outline, congestion and
+  routing
+- ``003-top-first-pass.rst``: the top from its first placement to its first
+  sign-off runs
