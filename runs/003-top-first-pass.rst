@@ -13,18 +13,19 @@ partitions' filled-half counts beside its own SRAM (commit 2f7d91f).
 
 The first whole sign-off run of the routed top failed five checks:
 
-=========== ==============================================================  =================================
-check       report                                                          fix
-=========== ==============================================================  =================================
-structure   16 constant outputs ``scan_out[0]`` and more; ``apb_addr[1:0]``  partition chains brought out;
-            unread                                                          word addressing listed
-crossings   136 crossings with no entry                                     handshakes, resets and held data
-                                                                            listed by scheme
-sdc         ``apb_addr``, ``apb_rdata`` in shift: [0, 4] ns (max at least 5)  APB keeps 4 ns in every mode
-ir          drop/VDD 4.99% (at most 2.5) at ``u_part2``                      M8/M9 straps at a 6.4 um pitch
-drc         rule/M4.S.2: 30 markers at the pin edge of the first SRAM of    partition's supply vias kept
-            each partition                                                  0.5 um off the SRAM pin edges
-=========== ==============================================================  =================================
+==========  ============================================  ==================================
+check       report                                        fix
+==========  ============================================  ==================================
+structure   16 constant outputs (``scan_out[0]`` and      partition chains brought out; word
+            more); ``apb_addr[1:0]`` unread               addressing listed
+crossings   136 crossings with no entry                   handshakes, resets and held data
+                                                          listed by scheme
+sdc         ``apb_addr`` and ``apb_rdata`` in shift: [0,  APB keeps 4 ns in every mode
+            4] ns, max at least 5
+ir          drop/VDD 4.99% (at most 2.5) at ``u_part2``   M8/M9 straps at a 6.4 um pitch
+drc         rule/M4.S.2: 30 markers at the pin edge of    partition's supply vias kept 0.5
+            the first SRAM of each partition              um off the SRAM pin edges
+==========  ============================================  ==================================
 
 The drop came mostly from the M8 straps at a 25 um pitch, with each
 partition drawing about 74 mA. M8 and M9 carry no signals, so the mesh was
@@ -43,15 +44,14 @@ the flow's mode only, and the scan ports lose their setup paths by the
 equivalence proof with ``scan_en`` at 0. The hold repair then needed far fewer
 buffers, and the routed top fell from 31,110 to 26,677 cells.
 
-====================  =========  =========  ==========
-figure                placed     routed     routed
-                      (0a348c5)  (first)    (3f72006)
-====================  =========  =========  ==========
-setup WNS, SS         -400 ps    -0.5 ps    +25.1 ps
-hold WNS, FF          -          +20.7 ps   +15.7 ps
-global-route overflow 22 edges   0          0
-cells                 29,274     31,110     26,677
-====================  =========  =========  ==========
+=====================  ================  =============  ================
+figure                 placed (0a348c5)  routed, first  routed (3f72006)
+=====================  ================  =============  ================
+setup WNS, SS          -400 ps           -0.5 ps        +25.1 ps
+hold WNS, FF           -                 +20.7 ps       +15.7 ps
+global-route overflow  22 edges          0              0
+cells                  29,274            31,110         26,677
+=====================  ================  =============  ================
 
 Routed figures are the flow's own. The first sign-off run read +14.1 ps of
 setup at SS where the flow read -0.5 ps.
