@@ -55,3 +55,11 @@ cells                  29,274            31,110         26,677
 
 Routed figures are the flow's own. The first sign-off run read +14.1 ps of
 setup at SS where the flow read -0.5 ps.
+
+The whole sign-off run of commit 25065f2, on this layout, gives SIGNOFF PASS:
++42.1 ps of setup at SS, +16.0 ps of hold at FF, 42.9 ps of skew among the
+top's own registers, 2.05% of static drop, no deck or router violation, and
+mutants at 90% and 85%. The project's flat timing of both levels reads
++25.0 ps of setup at SS, but the clock latency over every register and SRAM
+clock pin of both levels spreads by 142.4 ps, over the 100 ps limit, and stays
+open.

@@ -20,6 +20,7 @@ trial       mts_part        placed        +38.0    0          +15.1 SS   42 edge
 3f72006     mts_part        placed        -11.3    -13.5      +15.1 SS   -         -      2,588 um2
 3f72006     mts_part        sign-off      +43.9    0          +12.3      0         0      14,087, 2,627 um2
 3f72006     troilite_mts    routed        +25.1    0          +15.7      0         -      26,677, 4,618 um2
+25065f2     troilite_mts    sign-off      +42.1    0          +16.0      0         0      26,677, 4,618 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The trial placement ran before the SRAM keep-out went from 2 to 4 um and
