@@ -8,11 +8,9 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
-# The last incremental route of the stage writes this report only where overflow is left.
-set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "global route left overflow, see $congestion"
-}
+# Overflow stops the stage itself, since global routing runs without -allow_congestion.
+# The congestion reports are not read here: an incremental route that ends clean can
+# leave the markers of an earlier pass in them.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

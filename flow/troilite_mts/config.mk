@@ -44,7 +44,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/troilite_mts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 20
 
 # Routing
