@@ -4,6 +4,7 @@
 usage: check_flat_timing.py [--top-netlist FILE] [--part-netlist FILE]
                             [--top-spef CORNER=FILE ...] [--part-spef CORNER=FILE ...]
                             [--no-top-parasitics] [--corner CORNER ...] [--build DIR]
+                            [--extra-sdc FILE]
 """
 import argparse
 import re
@@ -78,7 +79,7 @@ def clock_skew(text, clock, log):
 
 # One corner a session, in the func mode of the top's constraints. The partition's netlist
 # stands in for every mts_part instance, and its parasitics are read once for each.
-def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, work):
+def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, work, extra_sdc=None):
     lines = [f"read_liberty {lib}" for lib in corner_libs(corner)]
     lines += [
         f"read_verilog {part_netlist}",
@@ -107,8 +108,14 @@ def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, w
         "report_clock_latency -digits 1",
         "report_checks -path_delay max -group_path_count 5 -digits 1",
         "report_checks -path_delay min -group_path_count 5 -digits 1",
+        'puts "ARRIVALS"',
+        "foreach pin [all_registers -clock clk -clock_pins] {",
+        '    puts "ARRIVAL [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"',
+        "}",
         'puts "FLAT DONE"',
     ]
+    if extra_sdc:
+        lines.insert(lines.index("set_propagated_clock [all_clocks]") + 1, f"read_sdc {extra_sdc}")
     script = work / f"flat_{corner}.tcl"
     script.write_text("\n".join(lines) + "\n")
     log = work / f"flat_{corner}.log"
@@ -127,20 +134,48 @@ def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, w
         if not match:
             raise CannotRun(f"no {name.lower()} slack in {log}")
         figures[name] = float(match.group(1))
-    # The checked skew is the spread of clk's latency over every register and SRAM clock
-    # pin of the hierarchy. The worst related pair is reported beside it: that pairing also
-    # counts the clock gates' enable checks, whose gates stand at the root on purpose.
+    # The checked skew is the spread of clk's arrival over every register and SRAM clock
+    # pin of the hierarchy within one analysis, late or early, whichever spreads more.
+    # report_clock_latency pits early against late arrivals, so its spread also counts the
+    # OCV derate and the library's min and max pin capacitances; that figure is printed
+    # beside it, with the worst related pair, which also counts the clock gates' enable
+    # checks, whose gates stand at the root on purpose.
     figures["SKEW"] = clock_skew(text, "clk", log)
-    spread = re.search(r"^SKEW done\n.*?^Clock clk\n(.*?)(?=^Clock |\Z)", text, re.S | re.M)
-    spreads = re.findall(r"^\s+(\d+\.\d+) skew$", spread.group(1), re.M) if spread else []
-    if not spreads:
-        raise CannotRun(f"no clk latency in {log}")
-    figures["SPREAD"] = max(map(float, spreads))
-    figures["EARLIEST"], figures["LATEST"] = (re.findall(r"network latency (\S+)", spread.group(1)) + ["?", "?"])[:2]
+    figures["SPREAD_DERATED"], _, _ = latency_spread(text, r"^SKEW done\n", log)
+    figures["SPREAD"], figures["EARLIEST"], figures["LATEST"] = arrival_spread(text, log)
     listed = re.search(r"^Found \d+ unannotated drivers\.\n((?: \S+\n)*)", text, re.M)
     drivers = listed.group(1).split() if listed else []
     figures["UNANNOTATED"] = [pin for pin in drivers if not dangling(pin, top_netlist, part_netlist, instances)]
     return figures
+
+
+def latency_spread(text, heading, log):
+    """Spread of clk's latency in the report_clock_latency that follows a heading, with
+    the pins that arrive first and last."""
+    section = re.search(heading + r".*?^Clock clk\n(.*?)(?=^Clock |^FLAT DONE|\Z)", text, re.S | re.M)
+    spreads = re.findall(r"^\s+(\d+\.\d+) skew$", section.group(1), re.M) if section else []
+    if not spreads:
+        raise CannotRun(f"no clk latency in {log}")
+    pins = (re.findall(r"network latency (\S+)", section.group(1)) + ["?", "?"])[:2]
+    return max(map(float, spreads)), pins[0], pins[1]
+
+
+def arrival_spread(text, log):
+    """Widest spread of clk's arrival over the listed clock pins, late or early, with the
+    pins that arrive first and last in that analysis."""
+    section = re.search(r"^ARRIVALS\n(.*?)^FLAT DONE", text, re.S | re.M)
+    lines = section.group(1).splitlines() if section else []
+    late, early = [], []
+    for line in lines:
+        match = re.fullmatch(r"ARRIVAL (\S+) (-?\d+\.?\d*(?:e[-+]?\d+)?) (-?\d+\.?\d*(?:e[-+]?\d+)?)", line)
+        if not match:
+            raise CannotRun(f"unparsed arrival line in {log}: {line[:80]}")
+        late.append((float(match.group(2)), match.group(1)))
+        early.append((float(match.group(3)), match.group(1)))
+    if len(late) < 2:
+        raise CannotRun(f"no clk arrivals in {log}")
+    widest = max((max(values)[0] - min(values)[0], min(values)[1], max(values)[1]) for values in (late, early))
+    return widest
 
 
 def connections(netlist, cache={}):
@@ -189,7 +224,8 @@ def check(args):
 
     def run(corner):
         top_spef = None if args.no_top_parasitics else top_spefs[corner]
-        return session(corner, top_netlist, part_netlist, top_spef, part_spefs[corner], instances, work)
+        return session(corner, top_netlist, part_netlist, top_spef, part_spefs[corner], instances, work,
+                       args.extra_sdc and need(args.extra_sdc).resolve())
 
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = dict(zip(corners, pool.map(run, corners)))
@@ -201,12 +237,14 @@ def check(args):
     for corner, figures in results.items():
         print(f"{corner}: setup {figures['SETUP']:.1f} ps (tns {figures['SETUP_TNS']:.1f}), "
               f"hold {figures['HOLD']:.1f} ps (tns {figures['HOLD_TNS']:.1f}), clk latency spread "
-              f"{figures['SPREAD']:.1f} ps (worst related pair {figures['SKEW']:.1f} ps), "
+              f"{figures['SPREAD']:.1f} ps (early against late {figures['SPREAD_DERATED']:.1f} ps, "
+              f"worst related pair {figures['SKEW']:.1f} ps), "
               f"{len(figures['UNANNOTATED'])} loaded drivers without parasitics")
         print(f"{corner}: clk earliest at {figures['EARLIEST']}, latest at {figures['LATEST']}")
         print(f"FIGURE flat_setup_wns_ps_{corner} {figures['SETUP']:.1f}")
         print(f"FIGURE flat_hold_wns_ps_{corner} {figures['HOLD']:.1f}")
         print(f"FIGURE flat_clock_skew_ps_{corner} {figures['SPREAD']:.1f}")
+        print(f"FIGURE flat_clock_early_late_spread_ps_{corner} {figures['SPREAD_DERATED']:.1f}")
         print(f"FIGURE flat_clock_pair_skew_ps_{corner} {figures['SKEW']:.1f}")
         if figures["SETUP"] < 0:
             faults.append(f"{corner}: setup slack {figures['SETUP']:.1f} ps")
@@ -235,6 +273,7 @@ def main():
     parser.add_argument("--no-top-parasitics", action="store_true")
     parser.add_argument("--corner", action="append")
     parser.add_argument("--build")
+    parser.add_argument("--extra-sdc")
     args = parser.parse_args()
     try:
         ok = check(args)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The flat timing check must fail without the top's netlist, with a partition SPEF cut
-# short, and on a top that has no parasitics: test_check_flat_timing.sh [TOP_NETLIST]
+# short, on a top that has no parasitics, and where one SRAM's clock buffer is 150 ps slow:
+# test_check_flat_timing.sh [TOP_NETLIST]
 # Without an argument the top's final netlist is used, or else a netlist written from
 # the placed top.
 set -uo pipefail
@@ -54,6 +55,15 @@ expect "partition SPEF cut short" 2 "cannot run: sta failed" --top-netlist "$net
     --part-spef "slow=$work/short.spef" --corner slow
 
 expect "top without parasitics" 1 "the top has no parasitics" --top-netlist "$netlist" --no-top-parasitics --corner slow
+
+# One reorder SRAM's own clock buffer 150 ps slower, on the routed top
+if [[ -f $root/build/troilite_mts/results/asap7/troilite_mts/base/6_final.spef ]]; then
+    echo 'set_annotated_delay -cell -from clkbuf_sram_0/A -to clkbuf_sram_0/Y 150' > "$work/late_sram.sdc"
+    expect "one SRAM clock buffer 150 ps slow" 1 "clk latency spreads by" --extra-sdc "$work/late_sram.sdc" --corner slow
+else
+    echo "FAIL one SRAM clock buffer 150 ps slow: the routed top's parasitics are missing"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
