@@ -4,6 +4,7 @@
 #   make ci-part equiv-part grt-part route-part eco-part final-part
 #   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
+#   make signoff (every level from the sources through sign-off), handoff, views-top
 #
 # A stage reruns when the content of its inputs changes: each has a stamp file holding a
 # hash of its input files and settings, rewritten only when that hash moves.
@@ -448,6 +449,26 @@ $(TOP_REPORTS)/final_timing.txt: $(TOP_FINAL)/troilite_mts.def $(TOP_REPORTS)/6_
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/troilite_mts.def
 	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
 
-# Own checks and CI
+# Own checks, hand-off views and CI
 -include checks.mk
+include handoff.mk
 include ci.mk
+
+# Whole sign-off from the sources: both levels to GDS, the sign-off command on each, the
+# own checks and their tests, and the hand-off views. Every step runs; any failure fails.
+SIGNOFF_JOBS := 8
+.PHONY: signoff signoff-part signoff-top
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks-part checks-top || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+signoff-part: final-part views-part
+	signoff run signoff/mts_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-top: final-top
+	signoff run signoff/troilite_mts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

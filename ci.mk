@@ -27,11 +27,25 @@ ci-early: place-part views-part synth-top
 	signoff run signoff/mts_part.toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
 	signoff run signoff/troilite_mts.toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
 
-# Layout pictures for the README, from the routed levels
+# Layout pictures for the README, from the routed levels, and the partition's placement
+# density with the fill of the rows above its SRAMs
 .PHONY: doc-pictures
-doc-pictures: doc/images/mts_part.png
+doc-pictures: doc/images/mts_part.png doc/images/troilite_mts.png doc/images/mts_part_density.png
 
 doc/images/mts_part.png: $(PART_BUILD)/final/mts_part.def
 	@mkdir -p $(@D) $(BUILD)/pictures
 	PICTURE_WIDTH=640 $(call picture,$<,$(BUILD)/pictures/mts_part.png,$(PART_MACRO_LEF))
 	cp $(BUILD)/pictures/mts_part.png $@
+
+doc/images/troilite_mts.png: $(TOP_FINAL)/troilite_mts.def
+	@mkdir -p $(@D) $(BUILD)/pictures
+	PICTURE_WIDTH=1200 $(call picture,$<,$(BUILD)/pictures/troilite_mts.png,$(TOP_MACRO_LEFS))
+	cp $(BUILD)/pictures/troilite_mts.png $@
+
+doc/images/mts_part_density.png: $(PART_BUILD)/placed.def flow/common/density.tcl
+	@mkdir -p $(@D) $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/mts_part_density.png PICTURE_WIDTH=900 \
+	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PART_MACRO_LEF)" \
+	    $(IMAGE_EXE) -exit -no_init flow/common/density.tcl > $(BUILD)/pictures/mts_part_density.log 2>&1
+	@grep '^band above' $(BUILD)/pictures/mts_part_density.log
+	cp $(BUILD)/pictures/mts_part_density.png $@

@@ -9,8 +9,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
-    typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] $corner]
+# VIEW_TYPICAL_LIBS adds the typical views of blocks inside the level.
+set typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+if {[info exists ::env(VIEW_TYPICAL_LIBS)]} {
+    lappend typical {*}$::env(VIEW_TYPICAL_LIBS)
+}
+set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) typical $typical] $corner]
 foreach lib $libs {
     read_liberty $lib
 }

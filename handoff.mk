@@ -1,0 +1,49 @@
+# Hand-off views of each routed level: make handoff
+#   build/handoff/LEVEL/ holds LEVEL.gds, LEVEL.def, LEVEL.lef, LEVEL_{slow,typical,fast}.lib,
+#   LEVEL.v, LEVEL.spef and LEVEL_{func,shift}.sdc, with a list of their checksums.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+TOP_VIEWS := $(TOP_BUILD)/views
+
+.PHONY: handoff handoff-part handoff-top views-top
+handoff: handoff-part handoff-top
+handoff-part: $(HANDOFF)/mts_part/SHA256SUMS
+handoff-top: $(HANDOFF)/troilite_mts/SHA256SUMS
+views-top: $(TOP_VIEWS)/troilite_mts.lef
+
+# The top's own abstract and timing views, one corner a session as for the partition
+$(TOP_STAMPS)/views: FORCE $(TOP_FINAL)/troilite_mts.def
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_SETUP) flow/common/views.tcl,)
+
+$(TOP_VIEWS)/troilite_mts.lef: $(TOP_STAMPS)/views
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	for corner in typical fast slow; do \
+	    $(call top_run,flow/common/views.tcl,views_$$corner, \
+	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D) \
+	        VIEW_TYPICAL_LIBS=$(PART_VIEWS)/mts_part_typical.lib); \
+	done
+
+# One folder a level: $(1) level, $(2) views folder, $(3) step runner
+define handoff_level
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(@D)/
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(@D)/
+	cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.v $(@D)/$(1).v
+	cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef $(@D)/$(1).spef
+	for mode in $(HANDOFF_MODES); do \
+	    $(call $(3),flow/common/write_sdc.tcl,handoff_sdc_$$mode,SDC_MODE=$$mode SDC_OUT=$(@D)/$(1)_$$mode.sdc); \
+	done
+	cd $(@D) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@cat $@
+endef
+
+$(HANDOFF)/mts_part/SHA256SUMS: $(PART_FINAL)/mts_part.def $(PART_VIEWS)/mts_part.lef flow/common/write_sdc.tcl \
+                                 constraints/mts_part.sdc
+	$(call handoff_level,mts_part,$(PART_VIEWS),part_run)
+
+$(HANDOFF)/troilite_mts/SHA256SUMS: $(TOP_FINAL)/troilite_mts.def $(TOP_VIEWS)/troilite_mts.lef \
+                                     flow/common/write_sdc.tcl constraints/troilite_mts.sdc
+	$(call handoff_level,troilite_mts,$(TOP_VIEWS),top_run)
