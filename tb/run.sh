@@ -63,7 +63,7 @@ printf '%s\n' $files "${bench_files[@]}" > "$build/files.f"
 obj=$build/obj
 echo "building into $obj"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-     --top-module troilite_mts_tb -j 8 --Mdir "$obj" -f "$build/files.f" > "$build/build.log" 2>&1; then
+     --top-module troilite_mts_tb -j "${TB_JOBS:-8}" --Mdir "$obj" -f "$build/files.f" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "0 passed, ${#tests[@]} failed"
   exit 1

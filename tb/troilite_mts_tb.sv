@@ -186,6 +186,10 @@ module troilite_mts_tb;
     int        queued_cnt [int];
     real       last_take_ns [int];
     longint    stream_last_take_cyc [4] = '{default: 0};
+    int        chan_taken [int];       // by (fseq * 4 + stream) * 8 + channel
+    int        full_fseq [4] = '{default: -1};
+    longint    full_cyc [4] = '{default: 0};
+    longint    opening_strobe_cyc [int];
     bit        rate_check = 0;
     real       rate_limit_ns = 25.0;
 
@@ -215,6 +219,7 @@ module troilite_mts_tb;
 
     function void sample_taken(int p);
       int key;
+      int chan_key;
       if (rst_n !== 1'b1) begin
         fail($sformatf("stream %0d took a sample while rst_n was low", p));
         return;
@@ -231,6 +236,12 @@ module troilite_mts_tb;
       key = s_cur[p].fseq * 4 + p;
       if (!taken_cnt.exists(key)) taken_cnt[key] = 0;
       taken_cnt[key]++;
+      chan_key = key * 8 + int'(s_cur[p].chan);
+      chan_taken[chan_key] = (chan_taken.exists(chan_key) ? chan_taken[chan_key] : 0) + 1;
+      if (s_cur[p].fseq > full_fseq[p]) begin
+        full_fseq[p] = stream_full(s_cur[p].fseq, p) ? s_cur[p].fseq : -1;
+        full_cyc[p] = cyc;
+      end
       last_take_ns[key] = $realtime;
       stream_last_take_cyc[p] = cyc;
       if (rate_check && $realtime - s_cur[p].release_ns > rate_limit_ns)
@@ -248,6 +259,37 @@ module troilite_mts_tb;
       taken_cnt.delete();
       queued_cnt.delete();
       last_take_ns.delete();
+      chan_taken.delete();
+      full_fseq = '{default: -1};
+      opening_strobe_cyc.delete();
+    endfunction
+
+    // every channel of the stream, enabled or not, has its 256 samples
+    function bit stream_full(int fseq, int p);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int chan_key = (fseq * 4 + p) * 8 + c;
+        if (!chan_taken.exists(chan_key) || chan_taken[chan_key] < RANGES) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Once every channel of a stream has its 256 samples, the stream's ready
+    // must be low from the third cycle after the last of them until the next
+    // firing can open. That is 4 cycles after the next strobe, and unknown if
+    // the strobe came earlier and was held as pending.
+    function void check_full_streams();
+      for (int p = 0; p < 4; p++) begin
+        int upcoming = full_fseq[p] + 1;
+        if (full_fseq[p] < 0 || cyc < full_cyc[p] + 3) continue;
+        if (opening_strobe_cyc.exists(upcoming) && (opening_strobe_cyc[upcoming] <= full_cyc[p]
+            || cyc >= opening_strobe_cyc[upcoming] + 4))
+          continue;
+        if (smp_ready[p] === 1'b1) begin
+          fail($sformatf("stream %0d: smp_ready high %0d cycles after every channel had 256 samples of firing %0d",
+                         p, cyc - full_cyc[p], full_fseq[p]));
+          full_fseq[p] = -1;
+        end
+      end
     endfunction
 
     function int taken(int fseq, int p);
@@ -395,6 +437,7 @@ module troilite_mts_tb;
 
     function void on_clk_edge();
       last_edge_ns = $realtime;
+      if (rst_n === 1'b1 && core_released) check_full_streams();
       for (int p = 0; p < 4; p++)
         if (smp_valid[p] === 1'b1 && smp_ready[p] === 1'b1) sample_taken(p);
       if (bf_valid === 1'b1 && bf_ready === 1'b1) beat_taken();
@@ -430,7 +473,10 @@ module troilite_mts_tb;
       tick();
       o_fire = 1'b0;
       strobe_cyc = cyc;
-      if (opens) fires_issued++;
+      if (opens) begin
+        opening_strobe_cyc[fires_issued] = cyc;
+        fires_issued++;
+      end
       if (prompt) check_prompt(cyc, what);
     endtask
 
@@ -1338,7 +1384,7 @@ module troilite_mts_tb;
       make_order_items(fr[0], 2, 3, "lead", 254, 0, 1);
       make_order_items(fr[0], 3, 3, "lead", 254, 0, 6, 2);
       counts = '{32'h0101_0701, 32'h0802_0802, 32'h0F03_0902, 32'h170A_1009};
-      // stream p runs away in firing p: 510 violations each, far beyond 255
+      // stream p runs away in firing p: 810 violations each, far beyond 255
       for (int p = 0; p < 4; p++) make_order_items(fr[2], p, p, "runaway");
       wait_until_ns(apb_last_write_ns + 2000.0);
 
@@ -1375,17 +1421,22 @@ module troilite_mts_tb;
     endtask
 
     // Order violations on one stream in one firing. runaway: channels 0 and 1
-    // send all their samples first (510 violations); ahead: fast sends range
-    // r + 1 before slow sends r (1); lead: every channel but slow sends r and
-    // r + 1 before slow sends r (7); none: range-major. A channel named by
-    // extra (not 7) also sends a 257th sample after its last one (1 more).
+    // send all their samples first, then channel 0 sends 300 more (810
+    // violations); ahead: fast sends range r + 1 before slow sends r (1);
+    // lead: every channel but slow sends r and r + 1 before slow sends r (7);
+    // none: range-major. A channel named by extra (not 7) also sends a 257th
+    // sample after its last one (1 more).
     function void make_order_items(mts_frame fr, int f, int p, string kind, int r = 0, int fast = 0,
                                    int slow = 0, int extra = -1);
       int cnt [CHANNELS] = '{default: 0};
+      int surplus = 300;
       fr.items[f][p].delete();
       if (kind == "runaway") begin
         for (int c = 0; c < 2; c++)
           for (int rr = 0; rr < fr.n_ranges; rr++) push_order_item(fr, f, p, c, cnt);
+        // More than another 256 surplus samples, so that a range count which
+        // kept them would come round to the slowest channel's count again.
+        for (int i = 0; i < surplus; i++) push_order_item(fr, f, p, 0, cnt);
         for (int rr = 0; rr < fr.n_ranges; rr++)
           for (int c = 2; c < fr.n_channels; c++) push_order_item(fr, f, p, c, cnt);
         return;
