@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The flat timing check must fail without the top's netlist, with a partition SPEF cut
-# short, on a top that has no parasitics, and where one SRAM's clock buffer is 150 ps slow:
+# short, on a top that has no parasitics, and where one SRAM's clock buffer is five times slower:
 # test_check_flat_timing.sh [TOP_NETLIST]
 # Without an argument the top's final netlist is used, or else a netlist written from
 # the placed top.
@@ -56,12 +56,12 @@ expect "partition SPEF cut short" 2 "cannot run: sta failed" --top-netlist "$net
 
 expect "top without parasitics" 1 "the top has no parasitics" --top-netlist "$netlist" --no-top-parasitics --corner slow
 
-# One reorder SRAM's own clock buffer 150 ps slower, on the routed top
+# One reorder SRAM's own clock buffer five times slower in the late analysis, on the routed top
 if [[ -f $root/build/troilite_mts/results/asap7/troilite_mts/base/6_final.spef ]]; then
-    echo 'set_annotated_delay -cell -from clkbuf_sram_0/A -to clkbuf_sram_0/Y 150' > "$work/late_sram.sdc"
-    expect "one SRAM clock buffer 150 ps slow" 1 "clk latency spreads by" --extra-sdc "$work/late_sram.sdc" --corner slow
+    echo 'set_timing_derate -late -cell_delay 5.0 [get_cells clkbuf_sram_0]' > "$work/late_sram.sdc"
+    expect "one SRAM clock buffer five times slower" 1 "clk latency spreads by" --extra-sdc "$work/late_sram.sdc" --corner slow
 else
-    echo "FAIL one SRAM clock buffer 150 ps slow: the routed top's parasitics are missing"
+    echo "FAIL one SRAM clock buffer five times slower: the routed top's parasitics are missing"
     failed=$((failed + 1))
 fi
 
