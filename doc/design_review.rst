@@ -59,8 +59,9 @@ First review
      - high
      - Utilization is cell area over the core less SRAMs and blocked pin
        channels. First estimate 188 x 126 um, top about 786 x 191 um.
-     - first placement of ``mts_part`` with its congestion map; the floorplan
-       check in CI uses the same definition
+     - first placement of ``mts_part`` with its congestion and density map
+       (run records 002 and 004); the floorplan check in CI uses the same
+       definition
    * - The readout shift acted after 16-bit saturation in the partition, so
        echoes above a quarter of full scale clipped at every setting.
      - medium
@@ -73,6 +74,7 @@ First review
      - Top 2.5%, partition 0.5%. Each bump is given to sign-off as points
        spread over its pad.
      - the top's IR-drop run at the first full pass, and the partition's own
+       (run records 003 and 004: 1.97% and 0.19%)
    * - At 10 channels a partition's transmit is 320 bits, more than one beat
        or word.
      - medium

@@ -21,6 +21,10 @@ trial       mts_part        placed        +38.0    0          +15.1 SS   42 edge
 3f72006     mts_part        sign-off      +43.9    0          +12.3      0         0      14,087, 2,627 um2
 3f72006     troilite_mts    routed        +25.1    0          +15.7      0         -      26,677, 4,618 um2
 25065f2     troilite_mts    sign-off      +42.1    0          +16.0      0         0      26,677, 4,618 um2
+2d13e62     mts_part        placed        +19.3    0          +22.7 SS   -         -      2,588 um2
+2d13e62     mts_part        sign-off      +32.6    0          +11.5      0         0      14,215, 2,640 um2
+2d13e62     troilite_mts    placed        +86.7    0          +38.5 SS   -         -      -
+2d13e62     troilite_mts    sign-off      +47.8    0          +16.5      0         0      29,906, 4,818 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The trial placement ran before the SRAM keep-out went from 2 to 4 um and
@@ -33,3 +37,6 @@ Records:
   routing
 - ``003-top-first-pass.rst``: the top from its first placement to its first
   sign-off runs
+- ``004-rtl-freeze.rst``: the outline at RTL freeze, placement density and
+  congestion, IR drop of both levels, skew across the hierarchy, the second
+  sign-off runs and the surviving mutants
