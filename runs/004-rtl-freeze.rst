@@ -107,8 +107,11 @@ The partition's setup margin fell from +43.9 to +32.6 ps on the taller
 outline. The top's placed cells rose from 26,677 to 29,906, and 8,407 of them
 are hold buffers, inserted at the 20 ps hold margin after the tree and again
 after global routing. Before the first repair the worst endpoints were the
-reorder SRAMs' write-data pins (-37 ps, 1,666 endpoints failing in all). Where
-the rest of the buffers went has not been analyzed. The top's own cells idle
+reorder SRAMs' write-data pins (-37 ps, 1,666 endpoints failing in all).
+Traced forward through the netlist to the first register or macro pin, 6,878
+of the buffers end at those write-data pins (about seven for each of the
+1,024), 1,296 at the collection registers' data and scan inputs, and the rest
+mostly at scan inputs elsewhere. The top's own cells idle
 at 57.8% of their busy power, and the block's idle figure is 10.0%, inside the
 15% limit.
 
