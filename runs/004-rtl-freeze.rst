@@ -153,6 +153,17 @@ Coverage of the RTL is 99.6% of lines and 99.1% of branches at the top (the
 upper-byte carries of the overrun and dropped-strobe counters are not
 reached) and 100% at the partition.
 
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a fresh clone of commit b6e6d91, with an empty
+``build/``, took 75 minutes at 8 threads. It rebuilt both levels to GDS, gave
+SIGNOFF PASS at both (the comparison with ``runs/signoff.csv`` included), and
+passed every own check and every bad-input test. Every figure of both sign-off
+reports equals that of the runs above, and the hand-off files are
+bit-identical but for the GDS files, whose headers carry the time they were
+written.
+
 Not run
 -------
 

@@ -25,6 +25,8 @@ trial       mts_part        placed        +38.0    0          +15.1 SS   42 edge
 2d13e62     mts_part        sign-off      +32.6    0          +11.5      0         0      14,215, 2,640 um2
 2d13e62     troilite_mts    placed        +86.7    0          +38.5 SS   -         -      -
 2d13e62     troilite_mts    sign-off      +47.8    0          +16.5      0         0      29,906, 4,818 um2
+b6e6d91     both            clean build   +32.6    0          +11.5      0         0      same as 2d13e62
+                                          / +47.8               / +16.5
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The trial placement ran before the SRAM keep-out went from 2 to 4 um and
