@@ -1,7 +1,7 @@
 # Troilite-MTS partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 50000                      # ceiling: twice the 25,000-cell base estimate
+cells = 54000                      # ceiling: twice the 27,000-cell final estimate; both revisions share these limits
 
 [limits]
 ir_drop_pct = 0.5                  # the partition's share of the 3% static drop per rail
@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 187.92 x 111.78 um, 51% of the placeable area on the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 21006.0

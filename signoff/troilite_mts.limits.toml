@@ -1,7 +1,7 @@
 # Troilite-MTS top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 22000                      # ceiling: twice the top's own 11,000-cell base estimate
+cells = 24000                      # ceiling: twice the top's own 12,000-cell final estimate; both revisions share these limits
 
 [limits]
 ir_drop_pct = 2.5                  # the top's share of the 3% static drop per rail
@@ -79,3 +79,8 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_channel_msps"
 min = 40.0
+
+# die at RTL freeze: 785.712 x 174.15 um, the four partitions in a row
+[[goal]]
+figure = "die_area_um2"
+max = 136832.0
