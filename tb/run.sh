@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-build=$root/build/tb
+build=${TB_BUILD:-$root/build/tb}
 period_ns=0.8888
 tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle)
 bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
