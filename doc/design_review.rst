@@ -136,5 +136,94 @@ These cases were found by reading the plan and requirements.
      - medium
      - In the final revision the coefficients are stored on the APB side and
        are part of the exchange after either reset.
-     - final revision (not built yet); its bench adds a core reset with
-       coefficients loaded
+     - final revision: ``core_reset`` with coefficients loaded
+
+Review of the final revision
+----------------------------
+
+The final revision's section of :doc:`plan` and :doc:`interface` was reviewed
+the same way before its model and RTL were written. The first four rows were
+found by reading the first short version of that section, and the rest by
+working cases through the full one. Runs named here are the final revision's
+bench runs, and ``--check`` is ``model/mts_model.py --check``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``COEF`` reset to zero, so after an APB reset alone, or at power-up,
+       the exchange sends zero coefficients and every corrected sample is 0
+       from the next firing 0.
+     - high
+     - Signed 10-bit fields with 8 fraction bits, so 1.0 is exact. ``COEF``
+       resets to unity gain and zero phase (0x00000100). The coefficients
+       survive a core reset and return to unity on an APB reset.
+     - ``apb_reset`` and ``core_reset`` with coefficients loaded, ``unity``
+   * - A ``COEF`` write starts no exchange, and if each started one, a
+       32-word update straddles a firing-0 start about once in 160 frames,
+       so a frame runs on mixed channels or a gain with an old phase.
+     - high
+     - Both fields of a channel in one word. ``CMD.COMMIT`` starts an
+       exchange that carries every word, sets ``CONFIG_BUSY``, and the set
+       applies at one firing-0 start. The writer reads the words from the
+       APB-side snapshot, which stays still until the core side acknowledges
+       after its last write.
+     - ``coef_commit`` (a commit during a frame, checked by the frame that
+       takes the set; back-to-back commits)
+   * - Half-up rounding back to 12 bits biases cancelled cross terms (a
+       residue of 8 at scale 0 from a 1 LSB echo at gain 0.5), and a 45
+       degree turn of (2047, -2048) gives 2,895, which wraps.
+     - medium
+     - Round to nearest with ties to even, then saturate to [-2048, 2047].
+       The residue bound is restated for the final revision.
+     - ``coef_extremes``, ``--check``
+   * - Two added stages ahead of the history let a 7th result leave a
+       partition after ``res_hold``, where the interface said at most 6.
+     - medium
+     - The correction's latency is fixed at two stages, and the bound is
+       recomputed: 3 before the hold and 7 after, 10 results against the
+       10 places of the collection register and the queue.
+     - ``link_hold``
+   * - Saturation of corrected samples is not linear: clipped echoes of
+       transmits 1 to 3 leave a false response of -15,146 on transmit 0
+       (``a`` = 511, peaks of 1,500), far outside the residue bound.
+     - medium
+     - The bound is stated for samples that do not saturate, with the
+       headroom rule ``max(|I|, |Q|) * (|a| + |b|)`` within 2047 x 256 for
+       the front end. The model's search keeps to that rule and counts
+       saturating cases apart.
+     - ``--check``, ``coef_extremes``
+   * - With 10 words to write, a strobe that meets a configuration write
+       waits up to 10 more cycles, so ``smpN_ready`` rises later than the
+       12 cycles that the interface gives.
+     - medium
+     - The interface gives 22 cycles for a strobe that meets a write, with a
+       row for that case. The base's rule that no firing starts during a
+       write is kept, because it is what keeps a set whole.
+     - ``coef_commit``, ``strobes``
+   * - An APB reset during an exchange could tear the set that the writer
+       reads, and unity could not apply at a firing-0 start that comes
+       before the exchange after the reset.
+     - medium
+     - The snapshot has no reset and is loaded only while the acknowledge is
+       low. Unity applies from the first firing-0 start after the exchange
+       that follows the reset. The 2 us bound after a core reset holds
+       while ``preset_n`` is high.
+     - ``apb_reset`` with coefficients loaded
+   * - The top's cell estimate left out the select logic, and the
+       partition's the product and pipeline registers.
+     - low
+     - Estimates restated: partition about 2,100 more cells (about 57%),
+       top about 2,500 more, within both ceilings.
+     - final revision's synthesis and placement
+   * - The interface did not say how a ``COEF`` field reads back, what an
+       out-of-range value becomes, or which word an exchange carries when a
+       write ends as the snapshot is loaded.
+     - low
+     - Fields read back as stored, unextended, and keep their low 10 bits.
+       The word that meets a snapshot load may be old or new.
+     - ``coef_readback``

@@ -260,3 +260,85 @@ Rules between the top and a partition:
   most 6 more results leave it.
 - ``res_valid`` carries one channel and one range, at most once every two
   cycles.
+
+Final revision
+--------------
+
+The final revision adds the gain and phase correction of :doc:`plan`. Its
+ports are those of the base at both levels. What differs at the ports and
+registers is below, and everything else above holds for it too.
+
+=======  ==============  ====  ============  ==================================================
+offset   name            type  reset         fields
+=======  ==============  ====  ============  ==================================================
+0x000    ``ID``          RO    0x4D545302    revision 2
+0x00C    ``CMD``         W     0x00000000    [2] ``COMMIT``: write 1 to send the configuration
+                                             with every ``COEF`` word; reads as
+                                             ``STATUS.CONFIG_BUSY``
+0x400    ``COEF``        RW    0x00000100    word ``8p + c`` at 0x400 + 4 (8p + c) is channel
+                                             c of ``u_partp``: [9:0] ``RE`` (``a``),
+                                             [25:16] ``IM`` (``b``), each signed with 8
+                                             fraction bits
+=======  ==============  ====  ============  ==================================================
+
+The words from 0x480 to 0x4FC read zero and ignore writes without an error.
+A ``COEF`` word keeps bits [9:0] and [25:16] of the write and reads the other
+bits as zero, so a field is not sign-extended on read, and a value outside
+[-512, 511] written to a field keeps only its low 10 bits (600 is stored as
+-424). ``STATUS.CONFIG_BUSY`` is also 1 from a ``CMD.COMMIT`` write until the
+core side has taken the configuration. A ``COEF`` read returns the stored word,
+which the partitions use only from the firing-0 start after the next exchange.
+
+The corrected sample of channel ``c`` with ``COEF`` fields ``a`` and ``b`` is::
+
+    I' = sat12(rne((a * I - b * Q) / 256))
+    Q' = sat12(rne((b * I + a * Q) / 256))
+
+where ``rne`` rounds to the nearest integer with ties to even and ``sat12``
+limits to [-2048, 2047]. The correlation of :doc:`plan` then takes ``I'`` and
+``Q'`` in place of ``I`` and ``Q``. With every ``COEF`` at its reset value the
+link data equal the base revision's bit for bit. The residue bound on
+cancelled cross terms (:doc:`plan`, Final revision) holds while
+``max(|I|, |Q|) * (|a| + |b|)`` stays within 2047 x 256, so that no corrected
+sample saturates.
+
+A coefficient set takes effect at the firing-0 start that follows the end of
+its exchange, for every channel at once.
+
+================================================  ==============================================
+requests                                          outcome
+================================================  ==============================================
+``COEF`` write, no commit                         stored and read back; the partitions keep
+                                                  their coefficients until an exchange
+``CMD.COMMIT`` and the firing-0 strobe of a     the set applies from the frame that this
+frame                                             strobe starts if the write ended 2 us or more
+                                                  before it; otherwise from that frame or the
+                                                  following one (order is free), never to part
+                                                  of a frame
+``COEF`` write while an exchange is in flight     stored; the exchange carries the words as
+                                                  they stood when it started, and the new word
+                                                  goes with the next exchange
+two commits before the first exchange ends        the second exchange carries the later words;
+                                                  each frame runs on one whole set
+``CTRL`` or ``CHAN_EN`` write after ``COEF``      the exchange carries the ``COEF`` words as
+writes without a commit                           they stand, as a commit would
+core reset alone                                  ``COEF`` keeps its words, and the exchange
+                                                  after the reset restores them in every
+                                                  partition before the first firing 0
+APB reset alone                                   ``COEF`` returns to unity, which applies from
+                                                  the first firing-0 start after the exchange
+                                                  that follows the reset ends (``CONFIG_BUSY``
+                                                  falls); an earlier firing goes on with the set
+                                                  it had
+``COEF`` write that ends in the ``pclk`` cycle    the exchange carries the old or the new word
+in which an exchange loads its snapshot           (order is free)
+strobe while the core side writes a               the firing starts when the write ends;
+configuration                                     ``smpN_ready`` rises within 22 cycles of the
+                                                  strobe (12 in the base)
+================================================  ==============================================
+
+Between the top and a partition, ``cfg_addr`` 0x10 + ``c`` writes channel
+``c``'s coefficient in the ``COEF`` word format, into a shadow that takes
+effect at the next ``seq_start`` with ``seq_firing`` = 0. A core reset sets
+every coefficient to unity. After ``res_hold`` is seen high the partition
+takes no new sample, and at most 7 more results leave it (6 in the base).
