@@ -296,7 +296,7 @@ endef
 
 # Inputs of each stage beside the database before it
 TOP_SETUP := flow/troilite_mts/config.mk flow/troilite_mts/outline.mk constraints/troilite_mts.sdc tools/flow.mk \
-             tools/top.mk tools/top_parts.tcl $(TOP_MACROS)
+             tools/top.mk tools/top_parts.tcl tools/repair_hold.tcl $(TOP_MACROS)
 TOP_FLOORPLAN_FLOW := $(TOP_SETUP) flow/troilite_mts/floorplan.tcl flow/troilite_mts/pdn.tcl flow/common/scan_swap.tcl
 TOP_PLACE_FLOW := $(TOP_SETUP) flow/troilite_mts/pins.tcl flow/troilite_mts/place_syncs.tcl flow/common/scan_stitch.tcl
 TOP_CTS_FLOW := $(TOP_SETUP) flow/troilite_mts/pre_cts.tcl flow/common/post_cts.tcl

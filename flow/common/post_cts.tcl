@@ -35,6 +35,87 @@ foreach inst [$block getInsts] {
     }
 }
 
+# With SRAM_CLOCK_ADVANCE (ps at the fast corner) an SRAM is clocked ahead of the registers
+# that launch its write data, so that the SRAM's hold time is met by the clock and not by
+# chains of hold buffers. Its leaf buffer is then fed from the nearest buffer of its gated
+# tree whose output leads those registers' mean arrival by at least that much. The SRAM's
+# own two buffers and their wire give back part of it.
+set taps {}
+if {[info exists ::env(SRAM_CLOCK_ADVANCE)]} {
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master]} {
+            continue
+        }
+        set out [$inst findITerm Y]
+        lassign [$out getAvgXY] found x y
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
+        lappend taps [list [$out getNet] $x $y $arrival [[clock_root_of [$out getNet]] getName]]
+    }
+}
+
+# Registers behind a pin, back through at most eight levels of logic
+proc launching_registers {term depth} {
+    set net [$term getNet]
+    if {$net eq "NULL" || $depth > 8} {
+        return {}
+    }
+    set found {}
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend found [$inst getName]
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend found {*}[launching_registers $input [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc advanced_tap {ram root pin_x pin_y taps} {
+    set registers {}
+    foreach term [$ram getITerms] {
+        if {[string match wd_in* [[$term getMTerm] getName]]} {
+            lappend registers {*}[launching_registers $term 0]
+        }
+    }
+    set launch {}
+    foreach name [lsort -unique $registers] {
+        lappend launch [get_property [get_pins $name/CLK] arrival_min_rise]
+    }
+    if {![llength $launch]} {
+        error "no register launches the write data of [$ram getName]"
+    }
+    set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $::env(SRAM_CLOCK_ADVANCE)}]
+    set best ""
+    set best_distance -1
+    foreach tap $taps {
+        lassign $tap net x y arrival tree
+        if {$tree ne $root || $arrival > $target} {
+            continue
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best [list $net $x $y]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no tap of $root leads the launch of [$ram getName] by $::env(SRAM_CLOCK_ADVANCE) ps"
+    }
+    puts [format "SRAM %s: launch mean %.1f ps, tap at most %.1f ps" [$ram getName] \
+        [expr {$target + $::env(SRAM_CLOCK_ADVANCE)}] $target]
+    return $best
+}
+
 # SRAM_CLOCK_BUFFER names the cell, else the smallest of the tree's buffers.
 set buffer_name [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] ? $::env(SRAM_CLOCK_BUFFER)
     : [lindex $::env(CTS_BUF_LIST) end]}]
@@ -62,6 +143,18 @@ foreach entry $::sram_clock_nets {
         }
     }
     set feed [[$best findITerm A] getNet]
+    if {[llength $taps]} {
+        # A buffer beside the tap's driver carries the long wire to the SRAM, so that the
+        # trunk keeps the load that the tree was balanced with.
+        lassign [advanced_tap $ram $root $pin_x $pin_y $taps] tap tap_x tap_y
+        set isolation [odb::dbInst_create $block $buffer_master clkbuf_sram_tap_$index]
+        set feed [odb::dbNet_create $block clknet_sram_tap_$index]
+        $feed setSigType CLOCK
+        [$isolation findITerm A] connect $tap
+        [$isolation findITerm Y] connect $feed
+        $isolation setLocation $tap_x $tap_y
+        $isolation setPlacementStatus PLACED
+    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK

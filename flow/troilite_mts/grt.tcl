@@ -9,3 +9,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
+
+# Settings of the repair that belong to the tools
+if {[info exists ::env(TOOL_REPAIR_TCL)]} {
+    source $::env(TOOL_REPAIR_TCL)
+}

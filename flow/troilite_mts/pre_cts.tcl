@@ -20,3 +20,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Clock pins of [llength $::sram_clock_nets] SRAMs taken off the tree"
+
+# Settings of the repair that belong to the tools
+if {[info exists ::env(TOOL_REPAIR_TCL)]} {
+    source $::env(TOOL_REPAIR_TCL)
+}
