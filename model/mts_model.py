@@ -14,11 +14,18 @@ PARTITIONS = 4
 CHANNELS = 8
 SAMPLE_MIN, SAMPLE_MAX = -2048, 2047
 WORD_MIN, WORD_MAX = -32768, 32767
+COEF_MIN, COEF_MAX = -512, 511
+COEF_FRACTION = 8
+UNITY = 1 << COEF_FRACTION
+COEF_RESET = 0x00000100
+COEF_MASK = 0x03FF03FF
+HEADROOM = SAMPLE_MAX * UNITY
 BEATS = RANGES * TRANSMITS * PARTITIONS
 OVERRUN_MAX = DROPPED_MAX = 0xFFFF
 ORDER_MAX = 0xFF
 CHECK_SEED = 1
 RESIDUE_TRIALS = 4000
+CORRECTION_TRIALS = 2000
 
 
 # Codes
@@ -91,10 +98,55 @@ def readout(sums, readout_shift):
     return scale(sums, readout_shift)
 
 
+def round_even(value, shift):
+    """value / 2^shift rounded to the nearest integer, ties to even."""
+    value = np.asarray(value, dtype=np.int64)
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    up = (remainder > half) | ((remainder == half) & (quotient & 1 == 1))
+    return quotient + up
+
+
+def sat12(value):
+    return np.clip(np.asarray(value, dtype=np.int64), SAMPLE_MIN, SAMPLE_MAX)
+
+
 def bits_needed(values):
     values = np.asarray(values, dtype=np.int64).ravel()
     largest = max(int(values.max()), -int(values.min()) - 1, 0)
     return largest.bit_length() + 1
+
+
+# Gain and phase correction
+
+def unity_coefficients(shape=()):
+    coefficients = np.zeros(tuple(shape) + (2,), dtype=np.int64)
+    coefficients[..., 0] = UNITY
+    return coefficients
+
+
+def complex_product(samples, coefficients):
+    """(a + jb)(I + jQ) in units of 1/256. samples is (..., 2, RANGES) with I then Q, and
+    coefficients is (..., 2) with a then b, one pair for each sample row."""
+    samples = np.asarray(samples, dtype=np.int64)
+    coefficients = np.asarray(coefficients, dtype=np.int64)
+    a = coefficients[..., 0, None]
+    b = coefficients[..., 1, None]
+    i, q = samples[..., 0, :], samples[..., 1, :]
+    return np.stack([a * i - b * q, b * i + a * q], axis=-2)
+
+
+def correct(samples, coefficients):
+    return sat12(round_even(complex_product(samples, coefficients), COEF_FRACTION))
+
+
+def within_headroom(samples, coefficients):
+    """The front end's rule max(|I|, |Q|) * (|a| + |b|) <= 2047 * 256, for each sample row."""
+    samples = np.asarray(samples, dtype=np.int64)
+    coefficients = np.asarray(coefficients, dtype=np.int64)
+    gain = np.abs(coefficients).sum(axis=-1)
+    return np.abs(samples).max(axis=(-2, -1)) * gain <= HEADROOM
 
 
 # Correlation
@@ -151,14 +203,20 @@ def sram_step(word, samples, firing, corr_scale, correlator=correlate_shared):
     return total, None, saturated
 
 
-def frame_sums(samples, corr_scale, correlator=correlate_shared):
-    """samples[f] is firing f's input (..., 2, RANGES), I then Q. Returns the SRAM words
-    after each firing, the final sums (TRANSMITS, ..., 2, RANGES) and a saturation flag."""
+def frame_sums(samples, corr_scale, correlator=correlate_shared, coefficients=None):
+    """samples[f] is firing f's input (..., 2, RANGES), I then Q, and coefficients (..., 2)
+    the (a, b) of each row, unity if None. Returns the SRAM words after each firing, the
+    final sums (TRANSMITS, ..., 2, RANGES) and a saturation flag, correction included."""
     word = None
     words = []
     saturated = False
     for firing in range(FIRINGS):
-        word, sent, clipped = sram_step(word, samples[firing], firing, corr_scale, correlator)
+        x = samples[firing]
+        if coefficients is not None:
+            rounded = round_even(complex_product(x, coefficients), COEF_FRACTION)
+            x = sat12(rounded)
+            saturated |= bool(np.any(x != rounded))
+        word, sent, clipped = sram_step(word, x, firing, corr_scale, correlator)
         words.append(word)
         saturated |= clipped
     return words, sent, saturated
@@ -185,6 +243,26 @@ def pack_result(values):
     for t in range(TRANSMITS):
         word |= pack_slot(values[t][0], values[t][1]) << (32 * t)
     return word
+
+
+def pack_coef(a, b):
+    return (int(a) & 0x3FF) | ((int(b) & 0x3FF) << 16)
+
+
+def unpack_coef(word):
+    a, b = word & 0x3FF, (word >> 16) & 0x3FF
+    return a - 0x400 * (a >> 9), b - 0x400 * (b >> 9)
+
+
+def store_coef(word):
+    """COEF keeps bits [9:0] and [25:16] of a write and reads the rest as zero."""
+    return int(word) & COEF_MASK
+
+
+def coefficient_table(words, channels=CHANNELS):
+    """COEF words, word 8p + c for channel c of partition p, as (a, b) [p, c, 2]."""
+    return np.array([[unpack_coef(store_coef(words[CHANNELS * p + c])) for c in range(channels)]
+                     for p in range(PARTITIONS)], dtype=np.int64)
 
 
 def ctrl_fields(ctrl):
@@ -217,19 +295,20 @@ def link_beats(results, chan_en=0xFFFFFFFF, channels=CHANNELS):
 
 
 def frame_results(samples, corr_scale, readout_shift, chan_en=0xFFFFFFFF,
-                  channels=CHANNELS, correlator=correlate_shared):
-    """samples[p, f, c] is one channel's firing as (I, Q) over RANGES.
-    Returns the rounded results [t, p, c, (I, Q), r]."""
+                  channels=CHANNELS, correlator=correlate_shared, coefficients=None):
+    """samples[p, f, c] is one channel's firing as (I, Q) over RANGES, and coefficients[p, c]
+    its (a, b), unity if None. Returns the rounded results [t, p, c, (I, Q), r]."""
     samples = np.asarray(samples, dtype=np.int64)
     enabled = channel_mask(chan_en, channels)
     samples = samples * enabled[:, None, :, None, None]
-    _, sums, _ = frame_sums(np.moveaxis(samples, 1, 0), corr_scale, correlator)
+    _, sums, _ = frame_sums(np.moveaxis(samples, 1, 0), corr_scale, correlator, coefficients)
     return readout(sums, readout_shift) * enabled[None, :, :, None, None]
 
 
 def frame_beats(samples, corr_scale, readout_shift, chan_en=0xFFFFFFFF,
-                channels=CHANNELS, correlator=correlate_shared):
-    results = frame_results(samples, corr_scale, readout_shift, chan_en, channels, correlator)
+                channels=CHANNELS, correlator=correlate_shared, coefficients=None):
+    results = frame_results(samples, corr_scale, readout_shift, chan_en, channels, correlator,
+                            coefficients)
     return link_beats(results, chan_en, channels)
 
 
@@ -528,14 +607,175 @@ def check_residue(codes, rng, trials=RESIDUE_TRIALS, correlator=correlate_shared
     return True, f"{detail}, bound 2"
 
 
+def echo_samples(reflect, codes):
+    """reflect[n, u] holds transmit u's reflectors (I, Q) over RANGES, and the result [f, n]
+    the echoes of all four in firing f, each starting at its reflector's range."""
+    reflect = np.asarray(reflect, dtype=np.int64)
+    samples = np.zeros((FIRINGS,) + reflect.shape[:1] + reflect.shape[2:], dtype=np.int64)
+    for f in range(FIRINGS):
+        for u in range(TRANSMITS):
+            samples[f] += windows(reflect[:, u]) @ codes[u, f, ::-1]
+    return samples
+
+
+def corrected_residue(sums, reflect, coefficients, corr_scale):
+    """Sums against the full-precision result 64 * w * reflector / (256 * 2^scale). Returns
+    the residue times 4 * 2^scale, which is an integer, and that denominator."""
+    denominator = 4 << corr_scale
+    product = complex_product(reflect, np.asarray(coefficients)[..., None, :])
+    exact = np.zeros_like(sums)
+    exact[..., CHIPS - 1:] = np.moveaxis(product, 1, 0)[..., :RANGES - CHIPS + 1]
+    return sums * denominator - exact, denominator
+
+
+def correction_bound(corr_scale, unity=False):
+    """Half an LSB per corrected sample and component over 64 chips, and above scale 0 the
+    scale stage's own 2 LSB. Unity coefficients round nothing and keep the base's bound."""
+    if unity:
+        return 0 if corr_scale == 0 else 2
+    return (32 >> corr_scale) + (2 if corr_scale else 0)
+
+
+def tie_pattern(start=100):
+    """Gain 0.5 on echoes of c1 + c2 + c3 puts every corrected sample on a tie. Ties to even
+    then err by +0.5 c0 in I and -0.5 c0 in Q, because c0 = c1 c2 c3 chip by chip, so
+    transmit 0, which has no echo, sums a residue of 32 at its peak."""
+    reflect = np.zeros((1, TRANSMITS, 2, RANGES), dtype=np.int64)
+    reflect[0, 1:, :, start] = (1, -1)
+    return reflect, np.array([[UNITY // 2, 0]]), start + CHIPS - 1
+
+
+def check_correction_headroom(codes, correlator=correlate_shared):
+    problems = []
+    turn = np.array([[SAMPLE_MAX], [SAMPLE_MIN]])
+    full = complex_product(turn, (181, 181)).ravel() / UNITY
+    turned = tuple(int(value) for value in correct(turn, (181, 181)).ravel())
+    if turned != (SAMPLE_MAX, -1):
+        problems.append(f"45 degree turn of (2047, -2048) gives {turned}")
+
+    start = 100
+    peak = start + CHIPS - 1
+    samples = np.zeros((FIRINGS, 2, RANGES), dtype=np.int64)
+    for f in range(FIRINGS):
+        samples[f, :, start:start + CHIPS] = 500 * (codes[1, f] + codes[2, f] + codes[3, f])
+    gain = (511, 0)
+    _, sums, saturated = frame_sums(samples, 0, correlator, gain)
+    full_precision = sum(correlator(complex_product(samples[f], gain), f)[0, :, peak]
+                         for f in range(FIRINGS)) / UNITY
+    false_response = tuple(int(value) for value in sums[0, :, peak])
+    if (false_response != (-15146, -15146) or np.any(full_precision) or not saturated
+            or within_headroom(samples, gain).all()):
+        problems.append(f"a = 511 on 500 (c1 + c2 + c3) leaves {false_response} on transmit 0, "
+                        f"{full_precision.tolist()} in full precision, saturated {saturated}")
+
+    if problems:
+        return False, "; ".join(problems)
+    return True, (f"coefficients: a 45 degree turn takes (2047, -2048) to ({full[0]:.1f}, "
+                  f"{full[1]:.1f}), corrected (2047, -1); a = 511 on 500 (c1 + c2 + c3) "
+                  "breaks the headroom rule, saturates and leaves -15146 on transmit 0 at "
+                  "scale 0, where full precision gives 0")
+
+
+def check_correction_residue(codes, rng, trials=CORRECTION_TRIALS, correlator=correlate_shared,
+                             bound=correction_bound):
+    """Echoes of random reflectors through random coefficients, with every sample within the
+    headroom rule. Trials in which the scale or the accumulate saturates are counted apart."""
+    worst = {}
+    over = []
+    unity_seen = set()
+    saturating = []
+    per_scale = trials // 4
+    for corr_scale in range(4):
+        unity = rng.random(per_scale) < 0.125
+        grain = rng.choice([1, 2, 8, 64, 128], size=(per_scale, 1))
+        coefficients = grain * rng.integers(COEF_MIN // grain, COEF_MAX // grain + 1,
+                                            size=(per_scale, 2))
+        coefficients[unity] = (UNITY, 0)
+        gain = np.maximum(np.abs(coefficients).sum(axis=1), 1)
+        limit = np.minimum(SAMPLE_MAX, HEADROOM // gain)
+
+        active = rng.random((per_scale, TRANSMITS)) < 0.6
+        active[~active.any(axis=1), 0] = True
+        density = rng.choice([0.02, 0.2, 1.0], size=per_scale)
+        shape = (per_scale, TRANSMITS, 2, RANGES)
+        reflect = rng.integers(-SAMPLE_MAX, SAMPLE_MAX + 1, size=shape)
+        reflect *= rng.random(shape) < density[:, None, None, None]
+        reflect *= active[:, :, None, None]
+
+        # Peaks from 1/16 of the limit up to it. Truncating the reflectors moves a sample
+        # by less than 64, which the target leaves room for.
+        peak = np.maximum(np.abs(echo_samples(reflect, codes)).max(axis=(0, 2, 3)), 1)
+        target = (limit - CHIPS * TRANSMITS) * 2.0 ** rng.uniform(-4, 0, per_scale)
+        target = target.astype(np.int64)
+        reflect = np.sign(reflect) * (np.abs(reflect) * target[:, None, None, None]
+                                      // peak[:, None, None, None])
+        samples = echo_samples(reflect, codes)
+        if not within_headroom(samples, coefficients).all():
+            return False, "stimulus beyond the headroom rule"
+
+        rounded = round_even(complex_product(samples, coefficients), COEF_FRACTION)
+        if np.any(sat12(rounded) != rounded):
+            return False, "a corrected sample saturated within the headroom rule"
+        total = 0
+        clipped = np.zeros(per_scale, dtype=bool)
+        for f in range(FIRINGS):
+            p = round_shift(correlator(rounded[f], f), corr_scale)
+            total = total + p
+            for value in (p, total):
+                clipped |= ((value < WORD_MIN) | (value > WORD_MAX)).any(axis=(0, 2, 3))
+        saturating.append(int(clipped.sum()))
+
+        _, sums, _ = frame_sums(samples, corr_scale, correlator, coefficients)
+        residue, denominator = corrected_residue(sums, reflect, coefficients, corr_scale)
+        largest = np.abs(residue).max(axis=(0, 2, 3))
+        for group, members in (("unity", unity), ("other", ~unity)):
+            kept = members & ~clipped
+            if not kept.any():
+                return False, f"no {group} trial at scale {corr_scale} is free of saturation"
+            worst[corr_scale, group] = largest[kept].max() / denominator
+            if worst[corr_scale, group] > bound(corr_scale, group == "unity"):
+                over.append(f"{group} at scale {corr_scale}")
+        unity_seen.update((np.unique(residue[:, unity & ~clipped]) / denominator).tolist())
+
+    reflect, coefficients, tie_peak = tie_pattern()
+    samples = echo_samples(reflect, codes)[:, 0]
+    _, sums, _ = frame_sums(samples, 0, correlator, coefficients[0])
+    residue, denominator = corrected_residue(sums[:, None], reflect, coefficients, 0)
+    expected = np.zeros_like(residue)
+    expected[0, 0, :, tie_peak] = (32 * denominator, -32 * denominator)
+    if not np.array_equal(residue, expected):
+        over.append("tie pattern")
+    tie = residue[0, 0, :, tie_peak] / denominator
+
+    by_scale = "; ".join(f"{s}: {worst[s, 'other']:g} of {bound(s)}, unity {worst[s, 'unity']:g}"
+                         for s in range(4))
+    values = "many"
+    if len(unity_seen) < 8:
+        values = ", ".join(f"{value:g}" for value in sorted(unity_seen))
+    detail = (f"coefficients: worst residue by scale {by_scale} LSB over {4 * per_scale} trials "
+              f"(unity values seen {values}); {sum(saturating)} saturating trials apart "
+              f"({', '.join(str(count) for count in saturating)} by scale); gain 0.5 on "
+              f"c1 + c2 + c3 leaves ({tie[0]:g}, {tie[1]:g}) on transmit 0, which has no echo")
+    if over:
+        return False, f"{detail}; over the bound: {', '.join(over)}"
+    return True, detail
+
+
+def combined(*results):
+    """Several results as one entry of the report, a line each."""
+    return all(ok for ok, _ in results), ("\n" + " " * 19).join(detail for _, detail in results)
+
+
 def run_checks(corrupt=None):
     codes = code_table(corrupt)
     checks = [
         ("codes", lambda: check_codes(codes)),
         ("correlators", lambda: check_correlators(codes, np.random.default_rng(CHECK_SEED))),
         ("range", lambda: check_range(codes, np.random.default_rng(CHECK_SEED + 1))),
-        ("headroom", lambda: check_headroom(codes)),
-        ("residue", lambda: check_residue(codes, np.random.default_rng(CHECK_SEED + 2))),
+        ("headroom", lambda: combined(check_headroom(codes), check_correction_headroom(codes))),
+        ("residue", lambda: combined(
+            check_residue(codes, np.random.default_rng(CHECK_SEED + 2)),
+            check_correction_residue(codes, np.random.default_rng(CHECK_SEED + 3)))),
     ]
     failed = 0
     for name, check in checks:

@@ -2,6 +2,7 @@
 
 import subprocess
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -351,6 +352,224 @@ def test_close_without_open_firing_is_rejected():
         m.run_events(["close"])
 
 
+# Gain and phase correction
+
+CORNERS = [-2048, -2047, -1, 0, 1, 2046, 2047]
+COEF_CORNERS = [-512, -511, -256, -1, 0, 1, 255, 256, 511]
+
+
+def exact_correction(a, b, i, q):
+    """Scalar reference: Python rounds a Fraction half to even."""
+    def limit(value):
+        return min(max(round(value), -2048), 2047)
+    return limit(Fraction(a * i - b * q, 256)), limit(Fraction(b * i + a * q, 256))
+
+
+def pairs(values):
+    return np.array([[i, q] for i in values for q in values]).T
+
+
+def test_unity_is_identity():
+    full_range = np.arange(-2048, 2048)
+    rows = [np.stack([full_range, np.full(4096, q)]) for q in CORNERS]
+    rows += [np.stack([np.full(4096, i), full_range]) for i in CORNERS]
+    rng = np.random.default_rng(21)
+    rows.append(random_samples(rng, (2, 100000)))
+    for x in rows:
+        assert np.array_equal(m.correct(x, (256, 0)), x)
+    corners = pairs(CORNERS)
+    assert np.array_equal(m.correct(corners, (256, 0)), corners)
+    assert m.unity_coefficients((4, 8)).tolist() == [[[256, 0]] * 8] * 4
+
+
+def test_round_even_on_ties():
+    z = [128, 384, 640, -128, -384, -640, 127, 129, 383, 385, -129, -383, 256, -256, 0]
+    expected = [0, 2, 2, 0, -2, -2, 0, 1, 1, 2, -1, -1, 1, -1, 0]
+    assert m.round_even(z, 8).tolist() == expected
+    assert m.round_even([1, 3, 5, -1, -3, -5], 1).tolist() == [0, 2, 2, 0, -2, -2]
+    values = np.arange(-3000, 3001)
+    assert m.round_even(values, 8).tolist() == [round(Fraction(int(v), 256)) for v in values]
+
+
+def test_correction_ties_through_the_product():
+    x = np.array([[1, 3, 5, -1, -3, -5], [0, 0, 0, 0, 0, 0]])
+    assert m.correct(x, (128, 0)).tolist() == [[0, 2, 2, 0, -2, -2], [0, 0, 0, 0, 0, 0]]
+    assert m.correct(x, (0, 128)).tolist() == [[0, 0, 0, 0, 0, 0], [0, 2, 2, 0, -2, -2]]
+    assert m.correct(x[::-1], (0, -128)).tolist() == [[0, 2, 2, 0, -2, -2], [0, 0, 0, 0, 0, 0]]
+
+
+def test_correction_matches_exact_rounding():
+    corners = pairs(CORNERS)
+    for a in COEF_CORNERS:
+        for b in COEF_CORNERS:
+            got = m.correct(corners, (a, b)).T.tolist()
+            assert got == [list(exact_correction(a, b, i, q)) for i, q in corners.T]
+
+    rng = np.random.default_rng(22)
+    coefficients = rng.integers(-512, 512, size=(400, 2))
+    x = random_samples(rng, (400, 2, 8))
+    got = m.correct(x, coefficients)
+    for n in range(400):
+        a, b = coefficients[n]
+        for k in range(8):
+            expected = exact_correction(int(a), int(b), int(x[n, 0, k]), int(x[n, 1, k]))
+            assert tuple(got[n, :, k]) == expected
+
+
+def test_correction_saturates_at_the_extremes():
+    def one(a, b, i, q):
+        return tuple(int(v) for v in m.correct([[i], [q]], (a, b)).ravel())
+
+    assert one(-512, -512, -2048, -2048) == (0, 2047)
+    assert one(511, 511, 2047, 2047) == (0, 2047)
+    assert one(511, 511, -2048, -2048) == (0, -2048)
+    assert one(-512, 0, -2048, -2048) == (2047, 2047)
+    assert one(-512, 0, 2047, 2047) == (-2048, -2048)
+    assert one(511, -512, 2047, 2047) == (2047, -8)
+    assert one(0, 511, -2048, 2047) == (-2048, -2048)
+    largest = m.complex_product([[-2048], [-2048]], (-512, -512))
+    assert largest.ravel().tolist() == [0, 1 << 21]
+    assert m.bits_needed([1 << 21, -(1 << 21)]) == 23
+    assert m.bits_needed([512 * 2048, -511 * 2048]) == 22
+
+
+def test_forty_five_degree_turn():
+    x = np.array([[2047], [-2048]])
+    assert (m.complex_product(x, (181, 181)).ravel() / 256).round(1).tolist() == [2895.3, -0.7]
+    assert m.correct(x, (181, 181)).ravel().tolist() == [2047, -1]
+    assert m.within_headroom(np.full((2, 1), 1447), (181, 181))
+    assert not m.within_headroom(np.full((2, 1), 1448), (181, 181))
+    assert not m.within_headroom(x, (181, 181))
+
+
+def test_coef_packing():
+    assert m.pack_coef(256, 0) == m.COEF_RESET == 0x00000100
+    assert m.pack_coef(-1, -512) == 0x020003FF
+    assert m.pack_coef(511, -1) == 0x03FF01FF
+    assert m.unpack_coef(0x02000200) == (-512, -512)
+    assert m.unpack_coef(m.pack_coef(600, 0)) == (-424, 0)
+    assert m.unpack_coef(m.pack_coef(0, -600)) == (0, 424)
+    for value in range(-512, 512):
+        assert m.unpack_coef(m.pack_coef(value, -1 - value)) == (value, -1 - value)
+    assert m.store_coef(0xFFFFFFFF) == 0x03FF03FF
+    assert m.store_coef(0xFC00FC00) == 0
+    assert m.store_coef(0xA5A5A7A5) == 0x01A503A5
+    assert m.unpack_coef(m.store_coef(0xA5A5A7A5)) == (-91, 421)
+
+
+def test_coefficient_table_follows_word_order():
+    words = [m.COEF_RESET] * 32
+    words[8 * 2 + 5] = m.pack_coef(-3, 7)
+    words[7] = 0xFFFF_FFFF
+    table = m.coefficient_table(words)
+    assert table.shape == (4, 8, 2)
+    assert table[2, 5].tolist() == [-3, 7]
+    assert table[0, 7].tolist() == [-1, -1]
+    assert table[1, 0].tolist() == [256, 0]
+    assert m.coefficient_table(words, channels=6).shape == (4, 6, 2)
+    assert np.array_equal(m.coefficient_table([m.COEF_RESET] * 32), m.unity_coefficients((4, 8)))
+
+
+def test_unity_frame_equals_the_base():
+    rng = np.random.default_rng(23)
+    samples = random_samples(rng, (4, 4, 8, 2, m.RANGES))
+    for corr_scale, readout_shift in ((0, 0), (3, 2)):
+        base = m.frame_results(samples, corr_scale, readout_shift, chan_en=0xFFFFFF7F)
+        unity = m.frame_results(samples, corr_scale, readout_shift, chan_en=0xFFFFFF7F,
+                                coefficients=m.unity_coefficients((4, 8)))
+        assert np.array_equal(base, unity)
+    base = m.frame_sums(samples[0], 0)
+    unity = m.frame_sums(samples[0], 0, coefficients=m.unity_coefficients((8,)))
+    assert all(np.array_equal(x, y) for x, y in zip(base[0], unity[0]))
+    assert np.array_equal(base[1], unity[1]) and base[2] == unity[2]
+
+
+def test_frame_takes_each_channel_coefficient():
+    rng = np.random.default_rng(24)
+    samples = random_samples(rng, (4, 4, 8, 2, m.RANGES)) // 4
+    coefficients = rng.integers(-512, 512, size=(4, 8, 2))
+    coefficients[1, 2] = (256, 0)
+    corrected = m.correct(samples, coefficients[:, None, :, :])
+    got = m.frame_results(samples, 3, 1, chan_en=0xFFFFFFFE, coefficients=coefficients)
+    assert np.array_equal(got, m.frame_results(corrected, 3, 1, chan_en=0xFFFFFFFE))
+    assert not np.any(got[:, 0, 0])
+    beats = m.frame_beats(samples, 3, 1, coefficients=coefficients)
+    assert beats == m.frame_beats(corrected, 3, 1)
+
+
+def test_correction_saturation_is_flagged():
+    x = np.zeros((4, 1, 2, m.RANGES), dtype=np.int64)
+    x[:, 0, 0, 40] = 1100
+    _, _, saturated = m.frame_sums(x, 3)
+    assert not saturated
+    _, _, saturated = m.frame_sums(x, 3, coefficients=[[480, 0]])
+    assert saturated
+    _, _, saturated = m.frame_sums(x, 3, coefficients=[[476, 0]])
+    assert not saturated
+
+
+def test_false_response_of_clipped_echoes():
+    start, peak = 100, 115
+    samples = np.zeros((4, 2, m.RANGES), dtype=np.int64)
+    for f in range(4):
+        samples[f, :, start:start + 16] = 500 * (m.CODES[1, f] + m.CODES[2, f] + m.CODES[3, f])
+    _, sums, saturated = m.frame_sums(samples, 0, coefficients=(511, 0))
+    assert saturated
+    assert sums[0, :, peak].tolist() == [-15146, -15146]
+    _, sums, _ = m.frame_sums(samples, 3, coefficients=(511, 0))
+    assert sums[0, :, peak].tolist() == [-1892, -1892]
+    ok, detail = m.check_correction_headroom(m.CODES)
+    assert ok, detail
+
+
+def test_tie_pattern_reaches_the_bound():
+    reflect, coefficients, peak = m.tie_pattern()
+    samples = m.echo_samples(reflect, m.CODES)[:, 0]
+    assert m.within_headroom(samples, coefficients[0]).all()
+    _, sums, _ = m.frame_sums(samples, 0, coefficients=coefficients[0])
+    assert sums[:, :, peak].tolist() == [[32, -32]] * 4
+    residue, denominator = m.corrected_residue(sums[:, None], reflect, coefficients, 0)
+    assert np.abs(residue).max() == 32 * denominator == m.correction_bound(0) * denominator
+
+
+def test_correction_bounds():
+    assert [m.correction_bound(s) for s in range(4)] == [32, 18, 10, 6]
+    assert [m.correction_bound(s, unity=True) for s in range(4)] == [0, 2, 2, 2]
+
+
+def test_corrected_residue_within_the_bound():
+    ok, detail = m.check_correction_residue(m.CODES, np.random.default_rng(25), trials=400)
+    assert ok, detail
+
+
+def test_corrected_residue_fails_on_a_tighter_bound():
+    ok, detail = m.check_correction_residue(m.CODES, np.random.default_rng(25), trials=400,
+                                            bound=lambda s, unity=False: 2 if s else 0)
+    assert not ok
+    assert "over the bound: other at scale 0" in detail
+
+
+def test_corrected_residue_fails_with_half_up_rounding(monkeypatch):
+    monkeypatch.setattr(m, "round_even", m.round_shift)
+    assert m.correct([[1, -1, 3, -3], [0] * 4], (128, 0))[0].tolist() == [1, 0, 2, -1]
+    ok, detail = m.check_correction_residue(m.CODES, np.random.default_rng(25), trials=400)
+    assert not ok
+    assert "tie pattern" in detail
+
+
+def test_corrected_residue_fails_on_a_flipped_chip():
+    codes = m.code_table((1, 2, 7))
+    ok, detail = m.check_correction_residue(codes, np.random.default_rng(25), trials=400)
+    assert not ok, detail
+
+
+def test_check_fails_with_half_up_rounding(monkeypatch, capsys):
+    monkeypatch.setattr(m, "round_even", m.round_shift)
+    assert not m.run_checks()
+    lines = [line for line in capsys.readouterr().out.splitlines() if line[:4] in ("PASS", "FAIL")]
+    assert [line[:4] for line in lines] == ["PASS", "PASS", "PASS", "PASS", "FAIL"]
+
+
 # Checks
 
 def test_check_passes():
@@ -358,6 +577,8 @@ def test_check_passes():
     assert result.returncode == 0, result.stdout
     assert "worst residue 2 LSB" in result.stdout
     assert result.stdout.count("PASS") == 5
+    assert "leaves -15146 on transmit 0" in result.stdout
+    assert "gain 0.5 on c1 + c2 + c3 leaves (32, -32)" in result.stdout
 
 
 @pytest.mark.parametrize("chip", ["0,0,0", "2,1,5", "3,3,15"])
