@@ -10,7 +10,22 @@
 # hash of its input files and settings, rewritten only when that hash moves.
 
 PROJECT_ROOT := $(abspath .)
-BUILD := $(PROJECT_ROOT)/build
+
+# Revision: base, or final (make final/TARGET). The final revision builds in build/final
+# from a copy of the sources with eco/final's patches applied, on the base's floorplan.
+REVISION ?= base
+BASE_BUILD := $(PROJECT_ROOT)/build
+ifeq ($(REVISION),base)
+BUILD := $(BASE_BUILD)
+SRC :=
+SIGNOFF_NAME :=
+else
+BUILD := $(BASE_BUILD)/$(REVISION)
+SRC := $(BUILD)/src/
+SIGNOFF_NAME := _$(REVISION)
+endif
+export MTS_BUILD := $(BUILD)
+export MTS_SOURCES := $(if $(SRC),$(SRC),$(PROJECT_ROOT)/)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 export PROJECT_ROOT FLOW_HOME NUM_CORES
@@ -55,7 +70,7 @@ endef
 # The platform's list, and flops without a scan twin, latches and asynchronous flops
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-RTL := rtl/mts_config_pkg.sv $(filter-out rtl/mts_config_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(SRC)rtl/mts_config_pkg.sv $(filter-out $(SRC)rtl/mts_config_pkg.sv,$(sort $(wildcard $(SRC)rtl/*.sv)))
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -70,7 +85,8 @@ PART_REPORTS := $(PART_BUILD)/reports
 PART_STAMPS := $(PART_BUILD)/stamps
 PART_VIEWS := $(PART_BUILD)/views
 PART_FINAL := $(PART_BUILD)/final
-PART_SOURCES := rtl/mts_config_pkg.sv $(sort $(wildcard rtl/mts_part*.sv)) rtl/mts_icg.sv rtl/mts_sram_256x128.sv
+PART_SOURCES := $(SRC)rtl/mts_config_pkg.sv $(sort $(wildcard $(SRC)rtl/mts_part*.sv)) $(SRC)rtl/mts_icg.sv \
+                $(SRC)rtl/mts_sram_256x128.sv
 export PART_BUILD PART_VIEWS
 
 # Inputs of each stage beside the database before it
@@ -81,6 +97,21 @@ PART_GPLACE_FLOW := $(PART_SETUP) flow/mts_part/pins.tcl flow/common/scan_stitch
 PART_CTS_FLOW := $(PART_SETUP) flow/common/pre_cts.tcl flow/common/post_cts.tcl
 PART_CI_FLOW := $(PART_SETUP) flow/common/check_constraints.tcl flow/common/check_layout.tcl
 PART_MACRO_LEF := $(ASAP7_LEF)/fakeram_256x128.lef
+
+# A later revision starts its floorplan from the base's outline, rows and macros, and
+# takes every pin's place from the base. Taps and grid come from the same scripts.
+ifeq ($(REVISION),base)
+PART_FLOORPLAN_SETTINGS :=
+PART_PIN_SETTINGS :=
+PART_FROZEN_INPUTS :=
+else
+PART_FROZEN := $(BASE_BUILD)/mts_part/frozen
+PART_FLOORPLAN_SETTINGS := FLOORPLAN_DEF=$(PART_FROZEN)/mts_part_floorplan.def DIE_AREA= CORE_AREA=
+PART_PIN_SETTINGS := PRE_IO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/common/frozen_pins.tcl \
+                     FROZEN_PINS=$(PART_FROZEN)/mts_part_pins.tcl
+PART_FROZEN_INPUTS := $(PART_FROZEN)/mts_part_floorplan.def $(PART_FROZEN)/mts_part_pins.tcl \
+                      flow/common/frozen_pins.tcl
+endif
 
 # A step of the flow run as a script of its own: $(1) script, $(2) log name, $(3) settings
 define part_run
@@ -120,20 +151,20 @@ $(PART_BUILD)/synth/mts_part.v: $(PART_STAMPS)/synth
 
 # Floorplan, grid and scan swap
 $(PART_STAMPS)/floorplan: FORCE $(PART_BUILD)/synth/mts_part.v
-	$(call stamp,$(PART_BUILD)/synth/mts_part.v $(PART_FLOORPLAN_FLOW),$(DONT_USE_CELLS))
+	$(call stamp,$(PART_BUILD)/synth/mts_part.v $(PART_FLOORPLAN_FLOW) $(PART_FROZEN_INPUTS),$(DONT_USE_CELLS))
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan
 	@mkdir -p $(PART_RESULTS)
 	cp $(PART_BUILD)/synth/mts_part.v $(PART_RESULTS)/1_2_yosys.v
 	cp constraints/mts_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
-	$(call orfs,mts_part,do-1_synth do-floorplan)
+	$(call orfs,mts_part,$(PART_FLOORPLAN_SETTINGS) do-1_synth do-floorplan)
 
 # Global placement, pins and scan stitch
 $(PART_STAMPS)/gplace: FORCE $(PART_RESULTS)/2_floorplan.odb
-	$(call stamp,$(PART_RESULTS)/2_floorplan.odb $(PART_GPLACE_FLOW),$(DONT_USE_CELLS))
+	$(call stamp,$(PART_RESULTS)/2_floorplan.odb $(PART_GPLACE_FLOW) $(PART_FROZEN_INPUTS),$(DONT_USE_CELLS))
 
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/gplace
-	$(call orfs,mts_part,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs,mts_part,$(PART_PIN_SETTINGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # Placement repair and legalization
 $(PART_STAMPS)/place: FORCE $(PART_RESULTS)/3_3_place_gp.odb
@@ -302,6 +333,19 @@ TOP_PLACE_FLOW := $(TOP_SETUP) flow/troilite_mts/pins.tcl flow/troilite_mts/plac
 TOP_CTS_FLOW := $(TOP_SETUP) flow/troilite_mts/pre_cts.tcl flow/common/post_cts.tcl
 TOP_REPORT_FLOW := $(TOP_SETUP) flow/troilite_mts/report_corners.tcl
 
+ifeq ($(REVISION),base)
+TOP_FLOORPLAN_SETTINGS :=
+TOP_PIN_SETTINGS :=
+TOP_FROZEN_INPUTS :=
+else
+TOP_FROZEN := $(BASE_BUILD)/troilite_mts/frozen
+TOP_FLOORPLAN_SETTINGS := FLOORPLAN_DEF=$(TOP_FROZEN)/troilite_mts_floorplan.def DIE_AREA= CORE_AREA=
+TOP_PIN_SETTINGS := PRE_IO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/common/frozen_pins.tcl \
+                    FROZEN_PINS=$(TOP_FROZEN)/troilite_mts_pins.tcl
+TOP_FROZEN_INPUTS := $(TOP_FROZEN)/troilite_mts_floorplan.def $(TOP_FROZEN)/troilite_mts_pins.tcl \
+                     flow/common/frozen_pins.tcl
+endif
+
 # A step of the flow run as a script of its own: $(1) script, $(2) log name, $(3) settings
 define top_run
 	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)) \
@@ -343,21 +387,21 @@ $(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
 
 # Floorplan, grid and scan swap
 $(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth/troilite_mts.v
-	$(call stamp,$(TOP_BUILD)/synth/troilite_mts.v $(TOP_FLOORPLAN_FLOW),$(DONT_USE_CELLS))
+	$(call stamp,$(TOP_BUILD)/synth/troilite_mts.v $(TOP_FLOORPLAN_FLOW) $(TOP_FROZEN_INPUTS),$(DONT_USE_CELLS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/troilite_mts.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/troilite_mts.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call top_orfs,do-1_synth do-floorplan)
+	$(call top_orfs,$(TOP_FLOORPLAN_SETTINGS) do-1_synth do-floorplan)
 
 # Placement, with the reset synchronizers fixed beside their pins, then a timing repair
 # on the legal placement, which takes its place
 $(TOP_STAMPS)/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW),$(DONT_USE_CELLS))
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW) $(TOP_FROZEN_INPUTS),$(DONT_USE_CELLS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
-	$(call top_orfs,do-place do-3_6_place_repair_timing)
+	$(call top_orfs,$(TOP_PIN_SETTINGS) do-place do-3_6_place_repair_timing)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
 
 $(TOP_STAMPS)/placed: FORCE $(TOP_RESULTS)/3_place.odb
@@ -449,6 +493,44 @@ $(TOP_REPORTS)/final_timing.txt: $(TOP_FINAL)/troilite_mts.def $(TOP_REPORTS)/6_
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/troilite_mts.def
 	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
 
+# The base's floorplan, which the final revision keeps: outline, rows, pins, macros, taps and
+# grid, read from the database after pin placement
+ifeq ($(REVISION),base)
+.PHONY: frozen-base
+frozen-base: $(PART_BUILD)/frozen/mts_part_frozen.def $(TOP_BUILD)/frozen/troilite_mts_frozen.def
+
+$(PART_STAMPS)/frozen: FORCE $(PART_RESULTS)/3_3_place_gp.odb
+	$(call stamp,$(PART_RESULTS)/2_1_floorplan.odb $(PART_RESULTS)/3_2_place_iop.odb flow/common/frozen_export.tcl,)
+
+$(PART_BUILD)/frozen/mts_part_frozen.def: $(PART_STAMPS)/frozen
+	$(call part_run,flow/common/frozen_export.tcl,frozen_export,FROZEN_DIR=$(@D) FROZEN_PART=frozen)
+	$(call part_run,flow/common/frozen_export.tcl,floorplan_export,FROZEN_DIR=$(@D) FROZEN_PART=floorplan)
+
+$(TOP_STAMPS)/frozen: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call stamp,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/3_2_place_iop.odb flow/common/frozen_export.tcl,)
+
+$(TOP_BUILD)/frozen/troilite_mts_frozen.def: $(TOP_STAMPS)/frozen
+	$(call top_run,flow/common/frozen_export.tcl,frozen_export,FROZEN_DIR=$(@D) FROZEN_PART=frozen)
+	$(call top_run,flow/common/frozen_export.tcl,floorplan_export,FROZEN_DIR=$(@D) FROZEN_PART=floorplan)
+
+# The final revision's sources: a copy with eco/final's patches applied
+FINAL_SRC := $(BUILD)/final/src
+$(BUILD)/final/stamps/src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/* sim/models/*.sv)) $(wildcard eco/final/*.patch),)
+
+$(FINAL_SRC)/patched: $(BUILD)/final/stamps/src
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb sim $(@D)/
+	cd $(@D) && patch -p1 -s --no-backup-if-mismatch < $(PROJECT_ROOT)/eco/final/rtl.patch
+	cd $(@D) && patch -p1 -s --no-backup-if-mismatch < $(PROJECT_ROOT)/eco/final/tb.patch
+	touch $@
+
+# make final/TARGET runs TARGET for the final revision.
+final/%: frozen-base $(FINAL_SRC)/patched
+	$(MAKE) --no-print-directory REVISION=final $*
+endif
+
 # Own checks, hand-off views and CI
 -include checks.mk
 include handoff.mk
@@ -468,7 +550,7 @@ signoff:
 	exit $$status
 
 signoff-part: final-part views-part
-	signoff run signoff/mts_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/mts_part$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: final-top
-	signoff run signoff/troilite_mts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

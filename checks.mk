@@ -4,6 +4,7 @@
 #   make check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
 #   make checks        every check whose inputs exist, and a list of those left out
 #   make checks-test   each check on damaged inputs, which it must fail
+#   make final/check-frozen   the final revision on the base's floorplan
 #
 # Each check prints FIGURE lines and ends with PASS or FAIL. A check that cannot run (a
 # missing file, a tool that fails) ends with FAIL too and exits with 2. Results go to
@@ -24,7 +25,7 @@ define check_run
 	$(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).txt
 endef
 
-.PHONY: checks checks-part checks-top checks-test check-scan check-idle-power \
+.PHONY: checks checks-part checks-top checks-test check-scan check-idle-power check-frozen \
         check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part \
         check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
 
@@ -66,6 +67,13 @@ check-flat-timing:
 	$(call check_run,flat_timing,python3 scripts/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
 	    $(addprefix --top-spef ,$(FLAT_TOP_SPEF)) $(addprefix --part-spef ,$(FLAT_PART_SPEF)))
 
+# A later revision on the base's floorplan: outline, rows, pins, macros, taps and grid
+check-frozen: $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF)
+	$(call check_run,frozen_part,python3 scripts/check_frozen_floorplan.py \
+	    $(BASE_BUILD)/mts_part/frozen/mts_part_frozen.def $(PART_FINAL)/mts_part.def)
+	$(call check_run,frozen_top,python3 scripts/check_frozen_floorplan.py \
+	    $(BASE_BUILD)/troilite_mts/frozen/troilite_mts_frozen.def $(TOP_FINAL_DEF))
+
 # Groups
 check-scan: check-scan-part check-scan-top
 
@@ -85,7 +93,7 @@ else
 endif
 
 # Each check on damaged inputs
-checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def
+checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def $(if $(filter base,$(REVISION)),frozen-base)
 	bash scripts/test_check_reset_x.sh
 	bash scripts/test_check_utilization.sh $(PART_BUILD)/placed.def
 	bash scripts/test_check_slvt.sh $(PART_FINAL)/mts_part.def
@@ -93,3 +101,5 @@ checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def
 	bash scripts/test_check_idle_power.sh
 	bash scripts/test_check_channels.sh $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF),$(TOP_BUILD)/placed.def) $(PART_LEF)
 	bash scripts/test_check_flat_timing.sh
+	bash scripts/test_check_frozen_floorplan.sh $(BASE_BUILD)/mts_part/frozen/mts_part_frozen.def \
+	    $(BASE_BUILD)/mts_part/final/mts_part.def
