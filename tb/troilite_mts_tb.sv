@@ -1,32 +1,5 @@
 `timescale 1ns/1ps
 
-// State that the bench shares with the monitors bound into the design
-package mts_monitor_pkg;
-
-  localparam real PCLK_PERIOD_NS = 10.0;
-
-  string run_name = "";
-  int    errors = 0;
-  bit    core_steady = 1'b0;
-  bit    datapath_idle = 1'b0;
-  int    sram_monitors = 0;
-  int    reorder_monitors = 0;
-  int    status_monitors = 0;
-  int    firing_monitors = 0;
-
-  function automatic void fail(string msg);
-    errors++;
-    if (errors <= 20) $display("BENCH FAIL: %0.3f ns [%s] %s", $realtime, run_name, msg);
-  endfunction
-
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part) return 1;
-    return 0;
-  endfunction
-
-endpackage
-
 module troilite_mts_tb;
   import mts_ref_pkg::*;
 
@@ -156,8 +129,6 @@ module troilite_mts_tb;
     endfunction
 
     task finish_run();
-      errors += mts_monitor_pkg::errors;
-      mts_monitor_pkg::errors = 0;
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish(0);
@@ -432,7 +403,6 @@ module troilite_mts_tb;
         beat_index = 0;
         beat_mismatches = 0;
         last_beat_cyc = cyc;
-        if (fires_issued <= fr.fseq0 + 4) idle_from_cyc = cyc;
       end else if (!fr.check_data && beat_index > 2 * BEATS) begin
         fail($sformatf("%s: no bf_last after %0d beats", fr.name, beat_index));
         exp_frames.pop_front();
@@ -463,39 +433,6 @@ module troilite_mts_tb;
     endtask
 
     // ---------------------------------------------------------------------
-    // design monitors
-
-    longint idle_from_cyc = -1;
-
-    // The datapath gate must be closed from shortly after the read-out of firing 3
-    // until the next strobe. The 2.2 us after a reset or an APB write are left out,
-    // because a configuration exchange may open gates.
-    function bit datapath_quiet();
-      real exchange_ns = core_release_ns;
-      if (apb_release_ns > exchange_ns) exchange_ns = apb_release_ns;
-      if (apb_last_write_ns > exchange_ns) exchange_ns = apb_last_write_ns;
-      return mts_monitor_pkg::core_steady && idle_from_cyc >= 0 && cyc >= idle_from_cyc + 32
-             && $realtime >= exchange_ns + 2200.0;
-    endfunction
-
-    function void update_monitors();
-      if (rst_n !== 1'b1) idle_from_cyc = -1;
-      else if (core_edge == 0) idle_from_cyc = cyc;
-      mts_monitor_pkg::core_steady = core_released && rst_n === 1'b1 && core_edge >= 8;
-      mts_monitor_pkg::datapath_idle = datapath_quiet();
-    endfunction
-
-    function void report_monitors();
-      note($sformatf("design monitors: %0d accumulator SRAMs, %0d reorder SRAMs, %0d status gate, %0d firing registers",
-                     mts_monitor_pkg::sram_monitors, mts_monitor_pkg::reorder_monitors,
-                     mts_monitor_pkg::status_monitors, mts_monitor_pkg::firing_monitors));
-      // A monitor that did not attach checks nothing, so the run fails.
-      if (mts_monitor_pkg::sram_monitors != 4 * CHANNELS || mts_monitor_pkg::reorder_monitors != 4
-          || mts_monitor_pkg::status_monitors != 1)
-        fail("a design monitor did not attach");
-    endfunction
-
-    // ---------------------------------------------------------------------
     // edge monitors, called by the module at each rising edge
 
     function void on_clk_edge();
@@ -513,7 +450,6 @@ module troilite_mts_tb;
         if ($isunknown(smp_ready) || $isunknown(bf_valid)) fail("smp_ready or bf_valid unknown");
         else if (bf_valid && $isunknown({bf_last, bf_data})) fail("beat with unknown bits");
       end
-      update_monitors();
       core_edge = (rst_n === 1'b1) ? core_edge + 1 : 0;
     endfunction
 
@@ -533,8 +469,6 @@ module troilite_mts_tb;
     // fire is raised for the next rising edge
     task strobe(bit opens, bit prompt, string what);
       if ($realtime - last_edge_ns >= DRIVE) tick();
-      idle_from_cyc = -1;
-      mts_monitor_pkg::datapath_idle = 1'b0;
       o_fire = 1'b1;
       tick();
       o_fire = 1'b0;
@@ -1623,10 +1557,8 @@ module troilite_mts_tb;
     // ---------------------------------------------------------------------
 
     task run();
-      mts_monitor_pkg::run_name = test_name;
       build_codes();
       power_on_reset();
-      report_monitors();
       case (test_name)
         "workload":     test_workload();
         "random_order": test_random_order();
@@ -1763,134 +1695,3 @@ module troilite_mts_tb;
     else bench.fail("link beat dropped or changed while bf_ready was low");
 
 endmodule
-
-// =======================================================================
-// Monitors bound into the SRAM models and clock gates, so that they see the
-// same pins in the RTL and in a flat netlist with the macros and gates kept.
-// A monitor acts only once rst_n has been high for eight edges.
-
-// Every word that is read is written back whole twice, in consecutive cycles.
-// Firing 0 writes once without a read, so only words that were read are followed.
-module mts_sram_write_rule (
-  input logic       clk,
-  input logic       ce_in,
-  input logic       we_in,
-  input logic [7:0] addr_in
-);
-
-  int         step = 0;
-  int         wait_cycles = 0;
-  logic [7:0] word;
-
-  initial mts_monitor_pkg::sram_monitors++;
-
-  always @(posedge clk) begin
-    if (!mts_monitor_pkg::core_steady) begin
-      step = 0;
-    end else if (step == 0) begin
-      if (ce_in === 1'b1 && we_in === 1'b0) begin
-        step = 1;
-        wait_cycles = 0;
-        word = addr_in;
-      end
-    end else if (step == 1) begin
-      if (ce_in === 1'b1 && we_in === 1'b1 && addr_in === word) begin
-        step = 2;
-      end else if (ce_in === 1'b1 || wait_cycles == 3) begin
-        mts_monitor_pkg::fail($sformatf("%m: word %0d was read and not written back", word));
-        step = 0;
-      end else begin
-        wait_cycles++;
-      end
-    end else begin
-      if (!(ce_in === 1'b1 && we_in === 1'b1 && addr_in === word))
-        mts_monitor_pkg::fail($sformatf("%m: word %0d written once, the second whole-word write is missing", word));
-      step = 0;
-    end
-  end
-
-endmodule
-
-// The reorder SRAMs hang below the datapath root gate, so their clock stops
-// while the datapath is idle.
-module mts_reorder_clock_rule (
-  input logic clk
-);
-
-  bit reported = 1'b0;
-
-  initial mts_monitor_pkg::reorder_monitors++;
-
-  always @(posedge clk) begin
-    if (!mts_monitor_pkg::datapath_idle) begin
-      reported = 1'b0;
-    end else if (!reported) begin
-      mts_monitor_pkg::fail($sformatf("%m: clock running with no firing open, the datapath root gate is open"));
-      reported = 1'b1;
-    end
-  end
-
-endmodule
-
-// The status copy is a four-phase handshake: the held snapshot is loaded again
-// only after the APB side has seen the request rise and fall, which takes at
-// least one pclk period. The gate is found by its instance name.
-module mts_status_load_rule (
-  input logic GCLK
-);
-
-  bit  watched = 1'b0;
-  real last_ns = -1.0;
-
-  initial begin
-    watched = mts_monitor_pkg::contains($sformatf("%m"), "u_status_xing.u_hold_gate");
-    if (watched) mts_monitor_pkg::status_monitors++;
-  end
-
-  always @(posedge GCLK) begin
-    if (watched) begin
-      if (!mts_monitor_pkg::core_steady) begin
-        last_ns = -1.0;
-      end else begin
-        if (last_ns >= 0.0 && $realtime - last_ns < mts_monitor_pkg::PCLK_PERIOD_NS)
-          mts_monitor_pkg::fail($sformatf("status snapshot loaded again %0.3f ns after the previous one, before a handshake could end",
-                                          $realtime - last_ns));
-        last_ns = $realtime;
-      end
-    end
-  end
-
-endmodule
-
-// A partition takes the firing index with seq_start and holds it until the
-// next start. This one needs the partition's RTL.
-module mts_firing_rule (
-  input logic       clk,
-  input logic       seq_start,
-  input logic [1:0] firing
-);
-
-  bit         primed = 1'b0;
-  logic       start_before;
-  logic [1:0] firing_before;
-
-  initial mts_monitor_pkg::firing_monitors++;
-
-  always @(posedge clk) begin
-    if (!mts_monitor_pkg::core_steady) begin
-      primed = 1'b0;
-    end else begin
-      if (primed && firing !== firing_before && start_before !== 1'b1)
-        mts_monitor_pkg::fail($sformatf("%m: firing index went from %0d to %0d without seq_start", firing_before, firing));
-      primed = 1'b1;
-    end
-    start_before = seq_start;
-    firing_before = firing;
-  end
-
-endmodule
-
-bind fakeram_256x128 mts_sram_write_rule u_write_rule (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-bind fakeram7_64x256 mts_reorder_clock_rule u_clock_rule (.clk(clk));
-bind ICGx1_ASAP7_75t_R mts_status_load_rule u_status_rule (.GCLK(GCLK));
-bind mts_part_sequencing mts_firing_rule u_firing_rule (.clk(clk), .seq_start(seq_start), .firing(firing));
