@@ -35,26 +35,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# With SRAM_CLOCK_ADVANCE (ps at the fast corner) an SRAM is clocked ahead of the registers
-# that launch its write data, so that the SRAM's hold time is met by the clock and not by
-# chains of hold buffers. Its leaf buffer is then fed from the nearest buffer of its gated
-# tree whose output leads those registers' mean arrival by at least that much. The SRAM's
-# own two buffers and their wire give back part of it.
-set taps {}
-if {[info exists ::env(SRAM_CLOCK_ADVANCE)]} {
-    estimate_parasitics -placement
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master]} {
-            continue
-        }
-        set out [$inst findITerm Y]
-        lassign [$out getAvgXY] found x y
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-        lappend taps [list [$out getNet] $x $y $arrival [[clock_root_of [$out getNet]] getName]]
-    }
-}
-
+# With SRAM_CLOCK_FROM_GATES = 1 an SRAM's leaf buffer is fed from the net that clocks the
+# gates of the registers launching its write data. The SRAM then sees the clock one buffer
+# after that net, where those registers see it after the gate and two buffers, so it is
+# clocked a little ahead of them at every corner, and its hold time is met by the clock
+# rather than by chains of hold buffers.
 # Registers behind a pin, back through at most eight levels of logic
 proc launching_registers {term depth} {
     set net [$term getNet]
@@ -68,7 +53,7 @@ proc launching_registers {term depth} {
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] isSequential]} {
-            lappend found [$inst getName]
+            lappend found $inst
             continue
         }
         foreach input [$inst getITerms] {
@@ -80,40 +65,27 @@ proc launching_registers {term depth} {
     return [lsort -unique $found]
 }
 
-proc advanced_tap {ram root pin_x pin_y taps} {
-    set registers {}
+# The clock net ahead of the gate that clocks most of those registers
+proc gate_input_tap {ram} {
+    set count [dict create]
     foreach term [$ram getITerms] {
-        if {[string match wd_in* [[$term getMTerm] getName]]} {
-            lappend registers {*}[launching_registers $term 0]
-        }
-    }
-    set launch {}
-    foreach name [lsort -unique $registers] {
-        lappend launch [get_property [get_pins $name/CLK] arrival_min_rise]
-    }
-    if {![llength $launch]} {
-        error "no register launches the write data of [$ram getName]"
-    }
-    set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $::env(SRAM_CLOCK_ADVANCE)}]
-    set best ""
-    set best_distance -1
-    foreach tap $taps {
-        lassign $tap net x y arrival tree
-        if {$tree ne $root || $arrival > $target} {
+        if {![string match wd_in* [[$term getMTerm] getName]]} {
             continue
         }
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best [list $net $x $y]
-            set best_distance $distance
+        foreach register [launching_registers $term 0] {
+            set root [clock_root_of [[$register findITerm CLK] getNet]]
+            foreach driver [$root getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    dict incr count [[[[$driver getInst] findITerm CLK] getNet] getName]
+                }
+            }
         }
     }
-    if {$best eq ""} {
-        error "no tap of $root leads the launch of [$ram getName] by $::env(SRAM_CLOCK_ADVANCE) ps"
+    if {![dict size $count]} {
+        error "no gated register launches the write data of [$ram getName]"
     }
-    puts [format "SRAM %s: launch mean %.1f ps, tap at most %.1f ps" [$ram getName] \
-        [expr {$target + $::env(SRAM_CLOCK_ADVANCE)}] $target]
-    return $best
+    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
+    return [[ord::get_db_block] findNet $best]
 }
 
 # SRAM_CLOCK_BUFFER names the cell, else the smallest of the tree's buffers.
@@ -143,17 +115,8 @@ foreach entry $::sram_clock_nets {
         }
     }
     set feed [[$best findITerm A] getNet]
-    if {[llength $taps]} {
-        # A buffer beside the tap's driver carries the long wire to the SRAM, so that the
-        # trunk keeps the load that the tree was balanced with.
-        lassign [advanced_tap $ram $root $pin_x $pin_y $taps] tap tap_x tap_y
-        set isolation [odb::dbInst_create $block $buffer_master clkbuf_sram_tap_$index]
-        set feed [odb::dbNet_create $block clknet_sram_tap_$index]
-        $feed setSigType CLOCK
-        [$isolation findITerm A] connect $tap
-        [$isolation findITerm Y] connect $feed
-        $isolation setLocation $tap_x $tap_y
-        $isolation setPlacementStatus PLACED
+    if {[info exists ::env(SRAM_CLOCK_FROM_GATES)] && $::env(SRAM_CLOCK_FROM_GATES)} {
+        set feed [gate_input_tap $ram]
     }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
