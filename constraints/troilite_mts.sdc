@@ -75,24 +75,25 @@ if {$mode eq "shift"} {
 }
 set apb_budget 4000.0
 
-# Input hold in the flow's own mode
+# Inputs in the flow's own mode
 # Flat timing takes the ports' reference from the mean clock arrival over every register of
-# the hierarchy, which at FF lies about 18 ps earlier than the mean over the top's own
-# registers. The flow repairs input hold against a reference 20 ps earlier, so that the
-# inputs hold in both analyses. The sign-off modes keep the minimum input delay at 0.
-set input_hold [expr {$mode eq "flow" ? -20.0 : 0.0}]
+# the hierarchy, which lies up to about 20 ps from the mean over the top's own registers:
+# earlier at FF and later at SS. The flow times the inputs against a reference moved 20 ps
+# each way, so that they meet setup and hold in both analyses. The sign-off modes keep the
+# budgets as they are.
+set input_pad [expr {$mode eq "flow" ? 20.0 : 0.0}]
 
 # Sample streams and firing strobe on clk
 set clk_outside [at_mean_arrival clk]
 set streams [ports_named {smp?_valid smp?_chan* smp?_data* fire} in]
-set_input_delay {*}$clk_outside -max $stream_budget $streams
-set_input_delay {*}$clk_outside -min $input_hold $streams
+set_input_delay {*}$clk_outside -max [expr {$stream_budget + $input_pad}] $streams
+set_input_delay {*}$clk_outside -min [expr {-$input_pad}] $streams
 set_output_delay {*}$clk_outside -max $stream_budget [ports_named {smp?_ready} out]
 set_output_delay {*}$clk_outside -min 0 [ports_named {smp?_ready} out]
 
 # Beamformer link on clk
-set_input_delay {*}$clk_outside -max $link_budget [get_ports bf_ready]
-set_input_delay {*}$clk_outside -min $input_hold [get_ports bf_ready]
+set_input_delay {*}$clk_outside -max [expr {$link_budget + $input_pad}] [get_ports bf_ready]
+set_input_delay {*}$clk_outside -min [expr {-$input_pad}] [get_ports bf_ready]
 set_output_delay {*}$clk_outside -max $link_budget [ports_named {bf_*} out]
 set_output_delay {*}$clk_outside -min 0 [ports_named {bf_*} out]
 
@@ -104,7 +105,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$clk_outside -max [expr {$clk_period / 2.0}] [concat [get_ports scan_en] $clk_scan_in]
-set_input_delay {*}$clk_outside -min $input_hold [concat [get_ports scan_en] $clk_scan_in]
+set_input_delay {*}$clk_outside -min [expr {-$input_pad}] [concat [get_ports scan_en] $clk_scan_in]
 set_output_delay {*}$clk_outside -max [expr {$clk_period / 2.0}] $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 

@@ -282,6 +282,8 @@ offset   name            type  reset         fields
 =======  ==============  ====  ============  ==================================================
 
 The words from 0x480 to 0x4FC read zero and ignore writes without an error.
+At six channels a partition's words for channels 6 and 7 are stored and read
+back but not sent.
 A ``COEF`` word keeps bits [9:0] and [25:16] of the write and reads the other
 bits as zero, so a field is not sign-extended on read, and a value outside
 [-512, 511] written to a field keeps only its low 10 bits (600 is stored as

@@ -65,24 +65,30 @@ proc launching_registers {term depth} {
     return [lsort -unique $found]
 }
 
-# The clock net ahead of the gate that clocks most of those registers
-proc gate_input_tap {ram} {
+# The clock net ahead of the gate that clocks most of those registers, among the gates on
+# the SRAM's own gated tree; none where no such gate clocks them
+proc gate_input_tap {ram root} {
     set count [dict create]
     foreach term [$ram getITerms] {
         if {![string match wd_in* [[$term getMTerm] getName]]} {
             continue
         }
         foreach register [launching_registers $term 0] {
-            set root [clock_root_of [[$register findITerm CLK] getNet]]
-            foreach driver [$root getITerms] {
-                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-                    dict incr count [[[[$driver getInst] findITerm CLK] getNet] getName]
+            set register_root [clock_root_of [[$register findITerm CLK] getNet]]
+            foreach driver [$register_root getITerms] {
+                if {![$driver isOutputSignal] || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    continue
+                }
+                set gate_input [[$driver getInst] findITerm CLK]
+                if {[[clock_root_of [$gate_input getNet]] getName] eq $root} {
+                    dict incr count [[$gate_input getNet] getName]
                 }
             }
         }
     }
     if {![dict size $count]} {
-        error "no gated register launches the write data of [$ram getName]"
+        puts "SRAM [$ram getName]: no clock gate on $root clocks its write data"
+        return NULL
     }
     set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
     return [[ord::get_db_block] findNet $best]
@@ -116,7 +122,10 @@ foreach entry $::sram_clock_nets {
     }
     set feed [[$best findITerm A] getNet]
     if {[info exists ::env(SRAM_CLOCK_FROM_GATES)] && $::env(SRAM_CLOCK_FROM_GATES)} {
-        set feed [gate_input_tap $ram]
+        set tap [gate_input_tap $ram $root]
+        if {$tap ne "NULL"} {
+            set feed $tap
+        }
     }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
