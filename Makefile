@@ -4,7 +4,8 @@
 #   make ci-part equiv-part grt-part route-part eco-part final-part
 #   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
-#   make signoff (every level from the sources through sign-off), handoff, views-top
+#   make signoff (both revisions, every level from the sources through sign-off), handoff, views-top
+#   make final/TARGET (any target above, for the final revision)
 #
 # A stage reruns when the content of its inputs changes: each has a stamp file holding a
 # hash of its input files and settings, rewritten only when that hash moves.
@@ -536,16 +537,24 @@ endif
 include handoff.mk
 include ci.mk
 
-# Whole sign-off from the sources: both levels to GDS, the sign-off command on each, the
-# own checks and their tests, and the hand-off views. Every step runs; any failure fails.
+# Whole sign-off from the sources: both revisions, each level to GDS, the sign-off command on
+# each, the own checks and their tests, and the hand-off views. Every step runs; any failure
+# fails.
 SIGNOFF_JOBS := 8
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-revision signoff-part signoff-top
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory final/signoff-revision || status=1; \
+	$(MAKE) --no-print-directory final/check-frozen || status=1; \
+	exit $$status
+
+signoff-revision:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks-part checks-top || status=1; \
-	$(MAKE) --no-print-directory checks-test || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

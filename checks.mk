@@ -48,7 +48,7 @@ check-utilization-part: $(PART_REPORTS)/floorplan_check.txt
 
 # RTL
 check-reset-x:
-	$(call check_run,reset_x,bash scripts/check_reset_x.sh)
+	$(call check_run,reset_x,bash scripts/check_reset_x.sh $(MTS_SOURCES)rtl $(CHECKS_BUILD)/reset_x)
 
 # Top: these need the routed top and fail until it exists
 check-scan-top:

@@ -3,9 +3,12 @@
 CI_BUILD := $(BUILD)/ci
 SIGNOFF_CORES := 7
 
-.PHONY: ci ci-model ci-function ci-flow ci-early
-ci: ci-model ci-function ci-flow ci-early
-	@echo "4 passed, 0 failed"
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-final
+ci: ci-model ci-function ci-flow ci-early ci-final
+	@echo "5 passed, 0 failed"
+
+# The final revision: its bench, coverage and mutants, and early sign-off of both levels
+ci-final: final/ci-function final/ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_mts_model.py
@@ -13,9 +16,9 @@ ci-model:
 # Both levels side by side: the bench, coverage and mutants of the top's draw and of the partition's
 ci-function:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/troilite_mts.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_BUILD)/troilite_mts_function > $(CI_BUILD)/troilite_mts_function.log 2>&1 & top=$$!; \
-	signoff run signoff/mts_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_BUILD)/mts_part_function > $(CI_BUILD)/mts_part_function.log 2>&1 & part=$$!; \
 	wait $$top; top_status=$$?; wait $$part; part_status=$$?; \
 	tail -n 12 $(CI_BUILD)/troilite_mts_function.log $(CI_BUILD)/mts_part_function.log; \
@@ -24,8 +27,8 @@ ci-function:
 ci-flow: ci-part equiv-part place-part check-part check-test
 
 ci-early: place-part views-part synth-top
-	signoff run signoff/mts_part.toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
-	signoff run signoff/troilite_mts.toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
+	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
+	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
 
 # Layout pictures for the README, from the routed levels, and the partition's placement
 # density with the fill of the rows above its SRAMs

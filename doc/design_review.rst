@@ -145,7 +145,9 @@ The final revision's section of :doc:`plan` and :doc:`interface` was reviewed
 the same way before its model and RTL were written. The first four rows were
 found by reading the first short version of that section, and the rest by
 working cases through the full one. Runs named here are the final revision's
-bench runs, and ``--check`` is ``model/mts_model.py --check``.
+bench runs, and ``--check`` is ``model/mts_model.py --check``. The ``coef`` run
+holds four parts in turn: reset coefficients against the base, read-back, the
+extremes and random sets.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +164,8 @@ bench runs, and ``--check`` is ``model/mts_model.py --check``.
      - Signed 10-bit fields with 8 fraction bits, so 1.0 is exact. ``COEF``
        resets to unity gain and zero phase (0x00000100). The coefficients
        survive a core reset and return to unity on an APB reset.
-     - ``apb_reset`` and ``core_reset`` with coefficients loaded, ``unity``
+     - ``apb_reset`` and ``core_reset`` with coefficients loaded, ``coef``
+       (reset coefficients)
    * - A ``COEF`` write starts no exchange, and if each started one, a
        32-word update straddles a firing-0 start about once in 160 frames,
        so a frame runs on mixed channels or a gain with an old phase.
@@ -180,7 +183,7 @@ bench runs, and ``--check`` is ``model/mts_model.py --check``.
      - medium
      - Round to nearest with ties to even, then saturate to [-2048, 2047].
        The residue bound is restated for the final revision.
-     - ``coef_extremes``, ``--check``
+     - ``coef`` (extremes), ``--check``
    * - Two added stages ahead of the history let a 7th result leave a
        partition after ``res_hold``, where the interface said at most 6.
      - medium
@@ -196,7 +199,7 @@ bench runs, and ``--check`` is ``model/mts_model.py --check``.
        headroom rule ``max(|I|, |Q|) * (|a| + |b|)`` within 2047 x 256 for
        the front end. The model's search keeps to that rule and counts
        saturating cases apart.
-     - ``--check``, ``coef_extremes``
+     - ``--check``, ``coef`` (extremes)
    * - With 10 words to write, a strobe that meets a configuration write
        waits up to 10 more cycles, so ``smpN_ready`` rises later than the
        12 cycles that the interface gives.
@@ -226,4 +229,4 @@ bench runs, and ``--check`` is ``model/mts_model.py --check``.
      - low
      - Fields read back as stored, unextended, and keep their low 10 bits.
        The word that meets a snapshot load may be old or new.
-     - ``coef_readback``
+     - ``coef`` (read-back)

@@ -7,6 +7,7 @@ usage: check_flat_timing.py [--top-netlist FILE] [--part-netlist FILE]
                             [--extra-sdc FILE]
 """
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -15,7 +16,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build"
+# MTS_BUILD and MTS_SOURCES name a revision's build folder and sources (make sets them).
+BUILD = Path(os.environ.get("MTS_BUILD") or ROOT / "build")
 NLDM = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
 SKEW_LIMIT_PS = 100.0
 CORNERS = {"slow": "SS", "fast": "FF"}

@@ -5,6 +5,7 @@ usage: check_idle_power.py LEVEL [--netlist FILE] [--spef FILE] [--part-netlist 
                            [--part-spef FILE] [--rtl DIR] [--build DIR]
 """
 import argparse
+import os
 import json
 import re
 import subprocess
@@ -15,7 +16,9 @@ from itertools import zip_longest
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build"
+# MTS_BUILD and MTS_SOURCES name a revision's build folder and sources (make sets them).
+BUILD = Path(os.environ.get("MTS_BUILD") or ROOT / "build")
+SOURCES = Path(os.environ.get("MTS_SOURCES") or ROOT)
 FLOW_HOME = Path("/opt/orfs/flow")
 LIMIT_PCT = 15.0
 PERIOD_NS = 0.8888
@@ -85,7 +88,7 @@ def build_bench(work, rtl_dir, netlists, traced, untraced):
     run(["verilator", "--cc", "--exe", "--build", "--timing", "-j", "8", "--top-module", "troilite_mts_tb",
          "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "--Mdir", str(objects), "-o", "workload", str(config),
-         str(cells), *map(str, models), *map(str, rtl), *map(str, netlists), *(str(ROOT / f) for f in BENCH),
+         str(cells), *map(str, models), *map(str, rtl), *map(str, netlists), *(str(SOURCES / f) for f in BENCH),
          str(ROOT / "scripts/saif_window.cpp")],
         work / "build.log", 5400)
     return objects / "workload"
@@ -214,7 +217,7 @@ def check(args):
 
     work = Path(args.build or BUILD / "checks" / f"idle_power_{level}")
     work.mkdir(parents=True, exist_ok=True)
-    rtl_dir = Path(args.rtl or ROOT / "rtl")
+    rtl_dir = Path(args.rtl or SOURCES / "rtl")
     need(rtl_dir / "troilite_mts.sv")
     model = build_bench(work, rtl_dir, netlists, f"troilite_mts_tb.{traced}", [])
     plain = work / "workload.log"

@@ -4,6 +4,7 @@
 usage: check_scan_shift.py LEVEL [--netlist FILE] [--part-netlist FILE] [--build DIR] [--seed N]
 """
 import argparse
+import os
 import random
 import re
 import subprocess
@@ -12,7 +13,8 @@ import traceback
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build"
+# MTS_BUILD and MTS_SOURCES name a revision's build folder and sources (make sets them).
+BUILD = Path(os.environ.get("MTS_BUILD") or ROOT / "build")
 PERIOD_NS = 10.0
 TAIL = 256
 STITCH_LOG = "logs/asap7/{level}/base/3_1_place_gp_skip_io.log"
