@@ -53,10 +53,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/troilite_mts/grt.tcl
 
-# Gate to detailed routing, and the ECO's trigger, in ps
+# Gate to detailed routing, and the ECO's trigger, in ps. The routed top gets a setup repair
+# below 10 ps, where the flow's extraction and the sign-off's have differed by a few ps.
 export ROUTE_GATE_SETUP = -25
 export ROUTE_GATE_HOLD = -5
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
 # Final report and GDS
