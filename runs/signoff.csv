@@ -16,6 +16,25 @@ mts_part,setup_slack_ns,0.032639
 mts_part,synth_cells,12564
 mts_part,timed_endpoints,19428
 mts_part,wire_length_um,232419
+mts_part_final,bench_channel_msps,68.62
+mts_part_final,bench_idle_end_ns,46218.2
+mts_part_final,bench_idle_start_ns,44017.8
+mts_part_final,bench_sustained_end_ns,44000
+mts_part_final,bench_sustained_start_ns,17780
+mts_part_final,cell_area_um2,3026.55
+mts_part_final,cells_over_base,1.17582
+mts_part_final,cells_over_plan,0.547148
+mts_part_final,core_area_um2,3966.87
+mts_part_final,die_area_um2,21005.7
+mts_part_final,excepted_endpoints,0
+mts_part_final,exceptions,2
+mts_part_final,hold_slack_ns,0.006269
+mts_part_final,period_ns,0.8888
+mts_part_final,power_mw,52.4902
+mts_part_final,setup_slack_ns,0.030398
+mts_part_final,synth_cells,14773
+mts_part_final,timed_endpoints,21274
+mts_part_final,wire_length_um,248449
 troilite_mts,bench_channel_msps,68.62
 troilite_mts,bench_idle_end_ns,46214.7
 troilite_mts,bench_idle_start_ns,44014.2
