@@ -274,7 +274,8 @@ offset   name            type  reset         fields
 0x000    ``ID``          RO    0x4D545302    revision 2
 0x00C    ``CMD``         W     0x00000000    [2] ``COMMIT``: write 1 to send the configuration
                                              with every ``COEF`` word; reads as
-                                             ``STATUS.CONFIG_BUSY``
+                                             ``STATUS.CONFIG_BUSY``, so 1 after either
+                                             reset until the exchange has ended
 0x400    ``COEF``        RW    0x00000100    word ``8p + c`` at 0x400 + 4 (8p + c) is channel
                                              c of ``u_partp``: [9:0] ``RE`` (``a``),
                                              [25:16] ``IM`` (``b``), each signed with 8
@@ -312,7 +313,7 @@ requests                                          outcome
 ================================================  ==============================================
 ``COEF`` write, no commit                         stored and read back; the partitions keep
                                                   their coefficients until an exchange
-``CMD.COMMIT`` and the firing-0 strobe of a     the set applies from the frame that this
+``CMD.COMMIT`` and the firing-0 strobe of a       the set applies from the frame that this
 frame                                             strobe starts if the write ended 2 us or more
                                                   before it; otherwise from that frame or the
                                                   following one (order is free), never to part
@@ -327,6 +328,9 @@ writes without a commit                           they stand, as a commit would
 core reset alone                                  ``COEF`` keeps its words, and the exchange
                                                   after the reset restores them in every
                                                   partition before the first firing 0
+``COEF`` write while ``rst_n`` is low             stored; the exchange after the reset carries
+                                                  it if the write ended before that exchange
+                                                  began, under the 2 us rule of a commit
 APB reset alone                                   ``COEF`` returns to unity, which applies from
                                                   the first firing-0 start after the exchange
                                                   that follows the reset ends (``CONFIG_BUSY``

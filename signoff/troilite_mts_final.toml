@@ -206,6 +206,12 @@ reason = "configuration snapshot held on the APB side while the request is up; t
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_cfg_xing.cfg_hold_q"]
+to = ["u_cfg_write.data_q"]
+reason = "coefficient words of the configuration snapshot, held on the APB side while the request is up; the core side's writer reads them after the synchronized request arrives and acknowledges only once it has written the last one"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_cfg_xing.cmd_hold_q"]
 to = ["u_cfg_xing.cmd_clear", "u_cfg_xing.cmd_realign"]
 reason = "command bits held on the APB side while the request is up; the core side takes them once the synchronized request arrives"
