@@ -85,7 +85,11 @@ def build_bench(work, rtl_dir, netlists, traced, untraced):
                       + f'tracing_on -scope "{traced}.*"\n'
                       + "".join(f'tracing_off -scope "{scope}.*"\n' for scope in untraced))
     objects = work / "obj"
-    run(["verilator", "--cc", "--exe", "--build", "--timing", "-j", "8", "--top-module", "troilite_mts_tb",
+    # -fno-gate: with the final revision's 32 coefficient clock gates on pclk traced, the
+    # simulator's gate optimisation stops with an internal error (V3Localize, "AstVarRef not
+    # under function"); the option leaves the model's behaviour as it is.
+    run(["verilator", "--cc", "--exe", "--build", "--timing", "-fno-gate", "-j", "8",
+         "--top-module", "troilite_mts_tb",
          "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "--Mdir", str(objects), "-o", "workload", str(config),
          str(cells), *map(str, models), *map(str, rtl), *map(str, netlists), *(str(SOURCES / f) for f in BENCH),
