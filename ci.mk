@@ -7,18 +7,22 @@ SIGNOFF_CORES := 7
 ci: ci-model ci-function ci-flow ci-early ci-final
 	@echo "5 passed, 0 failed"
 
-# The final revision: its bench, coverage and mutants, and early sign-off of both levels
+# The final revision: its bench and early sign-off of both levels. Its coverage and mutants
+# run in the whole sign-off (make signoff), which keeps CI within 20 minutes.
 ci-final: final/ci-function final/ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_mts_model.py
 
-# Both levels side by side: the bench, coverage and mutants of the top's draw and of the partition's
+# Both levels side by side: the bench, coverage and mutants of the top's draw and of the
+# partition's (the bench alone for the final revision)
+CI_FUNCTION_base := lock,design,bench,coverage,mutants
+CI_FUNCTION_final := lock,design,bench
 ci-function:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --only $(CI_FUNCTION_$(REVISION)) -j $(SIGNOFF_CORES) \
 	    --out $(CI_BUILD)/troilite_mts_function > $(CI_BUILD)/troilite_mts_function.log 2>&1 & top=$$!; \
-	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --only $(CI_FUNCTION_$(REVISION)) -j $(SIGNOFF_CORES) \
 	    --out $(CI_BUILD)/mts_part_function > $(CI_BUILD)/mts_part_function.log 2>&1 & part=$$!; \
 	wait $$top; top_status=$$?; wait $$part; part_status=$$?; \
 	tail -n 12 $(CI_BUILD)/troilite_mts_function.log $(CI_BUILD)/mts_part_function.log; \
