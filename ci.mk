@@ -35,21 +35,23 @@ ci-early: place-part views-part synth-top
 	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
 
 # Layout pictures for the README, from the routed levels, and the partition's placement
-# density with the fill of the rows above its SRAMs
+# density with the fill of the rows above its SRAMs. The final revision's pictures
+# (make final/doc-pictures) carry the prefix final_.
+PICTURES := doc/images/$(if $(filter base,$(REVISION)),,$(REVISION)_)
 .PHONY: doc-pictures
-doc-pictures: doc/images/mts_part.png doc/images/troilite_mts.png doc/images/mts_part_density.png
+doc-pictures: $(PICTURES)mts_part.png $(PICTURES)troilite_mts.png $(PICTURES)mts_part_density.png
 
-doc/images/mts_part.png: $(PART_BUILD)/final/mts_part.def
+$(PICTURES)mts_part.png: $(PART_BUILD)/final/mts_part.def
 	@mkdir -p $(@D) $(BUILD)/pictures
 	PICTURE_WIDTH=640 $(call picture,$<,$(BUILD)/pictures/mts_part.png,$(PART_MACRO_LEF))
 	cp $(BUILD)/pictures/mts_part.png $@
 
-doc/images/troilite_mts.png: $(TOP_FINAL)/troilite_mts.def
+$(PICTURES)troilite_mts.png: $(TOP_FINAL)/troilite_mts.def
 	@mkdir -p $(@D) $(BUILD)/pictures
 	PICTURE_WIDTH=1200 $(call picture,$<,$(BUILD)/pictures/troilite_mts.png,$(TOP_MACRO_LEFS))
 	cp $(BUILD)/pictures/troilite_mts.png $@
 
-doc/images/mts_part_density.png: $(PART_BUILD)/placed.def flow/common/density.tcl
+$(PICTURES)mts_part_density.png: $(PART_BUILD)/placed.def flow/common/density.tcl
 	@mkdir -p $(@D) $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/mts_part_density.png PICTURE_WIDTH=900 \
 	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PART_MACRO_LEF)" \
