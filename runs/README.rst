@@ -27,6 +27,13 @@ trial       mts_part        placed        +38.0    0          +15.1 SS   42 edge
 2d13e62     troilite_mts    sign-off      +47.8    0          +16.5      0         0      29,906, 4,818 um2
 b6e6d91     both            clean build   +32.6    0          +11.5      0         0      same as 2d13e62
                                           / +47.8               / +16.5
+7d13e7d     troilite_mts    sign-off      +38.1    0          +4.0       0         0      21,807
+9d8e818     troilite_mts    sign-off      +37.1    0          +10.0      0         0      21,938, 4,183 um2
+da4b87e     mts_part_final  sign-off      +30.4    0          +6.3       0         0      16,585, 3,027 um2
+e0e0db9     mts_part        clean build   +32.6    0          +11.5      0         0      14,215, 2,640 um2
+e0e0db9     troilite_mts    clean build   +37.1    0          +10.0      0         0      21,938, 4,183 um2
+e0e0db9     mts_part_final  clean build   +30.4    0          +6.3       0         0      16,585, 3,027 um2
+e0e0db9     troilite_mts_f  clean build   +28.0    0          +12.0      0         0      25,247, 4,882 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The trial placement ran before the SRAM keep-out went from 2 to 4 um and
@@ -42,3 +49,14 @@ Records:
 - ``004-rtl-freeze.rst``: the outline at RTL freeze, placement density and
   congestion, IR drop of both levels, skew across the hierarchy, the second
   sign-off runs and the surviving mutants
+- ``005-hold-closure.rst``: the top's hold buffers taken apart by cause, the
+  fixes, and the figures before and after
+- ``006-worst-paths.rst``: the five worst setup and hold paths of each level
+  and revision, and of the flat analysis
+- ``007-final-revision.rst``: the final revision on the frozen floorplan, what
+  failed on the way, its figures against the base, and the clean rebuild and
+  release runs of both revisions
+
+``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9 are the
+sign-off runs of ``make signoff`` in a clean clone of that commit, recorded
+with ``--record``; ``runs/signoff.csv`` holds their figures.

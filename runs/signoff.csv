@@ -53,3 +53,23 @@ troilite_mts,setup_slack_ns,0.037131
 troilite_mts,synth_cells,17939
 troilite_mts,timed_endpoints,33568
 troilite_mts,wire_length_um,403692
+troilite_mts_final,bench_channel_msps,68.62
+troilite_mts_final,bench_idle_end_ns,46218.2
+troilite_mts_final,bench_idle_start_ns,44017.8
+troilite_mts_final,bench_sustained_end_ns,44000
+troilite_mts_final,bench_sustained_start_ns,17780
+troilite_mts_final,cell_area_um2,4882.45
+troilite_mts_final,cells_over_base,1.15256
+troilite_mts_final,cells_over_plan,1.72375
+troilite_mts_final,core_area_um2,133105
+troilite_mts_final,die_area_um2,136832
+troilite_mts_final,excepted_endpoints,904
+troilite_mts_final,exceptions,10
+troilite_mts_final,hold_slack_ns,0.012031
+troilite_mts_final,max_delays_ns,0.8888
+troilite_mts_final,period_ns,0.8888
+troilite_mts_final,power_mw,233.256
+troilite_mts_final,setup_slack_ns,0.027992
+troilite_mts_final,synth_cells,20685
+troilite_mts_final,timed_endpoints,39186
+troilite_mts_final,wire_length_um,442481
