@@ -71,7 +71,8 @@
       "+test=enables",
       "+test=scales",
       "+test=order",
-      "+test=config_idle"
+      "+test=config_idle",
+      "+test=cfg_race"
     ]
   },
   "spec": "doc/plan.rst",

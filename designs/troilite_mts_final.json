@@ -69,7 +69,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=strobes",
-      "+test=enables",
+      "+test=enables,cfg_race",
       "+test=scales",
       "+test=order",
       "+test=config_idle",

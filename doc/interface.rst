@@ -199,7 +199,24 @@ requests                                          outcome
 write to ``CTRL`` or ``CHAN_EN`` and the          the value applies to the next frame if the
 firing-0 start of a frame                         write ended 2 us or more before the strobe;
                                                   otherwise to this frame or the next (order is
-                                                  free)
+                                                  free). Either way the frame runs on one whole
+                                                  configuration: ``CORR_SCALE``,
+                                                  ``READOUT_SHIFT`` and every ``CHAN_EN`` bit
+                                                  are all as one exchange carried them. Each
+                                                  write starts an exchange, so a ``CTRL``
+                                                  write and a ``CHAN_EN`` write travel
+                                                  together only if the second ends while the
+                                                  first one's exchange is still in flight
+firing-0 start while the core side writes the     the start waits until the write has ended,
+new configuration (from the cycle its snapshot    and the frame takes the new configuration
+arrives to its last write into the partitions)    whole; a start before the snapshot arrives
+                                                  runs the frame on the old configuration
+                                                  whole, and the new one applies from the
+                                                  next frame
+strobe while the core side writes a               the firing starts when the write ends;
+configuration                                     ``smpN_ready`` still rises within 12 cycles
+                                                  of the strobe, because the gates that the
+                                                  firing needs are already open for the write
 write to ``CTRL`` or ``CHAN_EN`` during a         stored; applies from the next firing-0 start,
 firing                                            never in the middle of a frame
 two writes before an exchange ends                the last value is sent; every value that has

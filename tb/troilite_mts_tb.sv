@@ -9,6 +9,7 @@ module troilite_mts_tb;
   localparam real DRIVE       = 0.1;
   localparam real APB_DRIVE   = 1.0;
   localparam real WATCHDOG_NS = 300000.0;
+  localparam real RACE_WATCHDOG_NS = 500000.0;
 
   localparam logic [11:0] A_ID         = 12'h000;
   localparam logic [11:0] A_CTRL       = 12'h004;
@@ -94,6 +95,7 @@ module troilite_mts_tb;
 
   class mts_bench;
     string  test_name = "workload";
+    string  tests [$];
     int     seed = 1;
     real    period_ns = 0.8888;
     mts_rng rng;
@@ -126,6 +128,22 @@ module troilite_mts_tb;
 
     function void note(string msg);
       $display("INFO %0.3f ns [%s] %s", $realtime, test_name, msg);
+    endfunction
+
+    // +test= names one test, or several separated by commas to run in turn
+    function void parse_tests();
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    endfunction
+
+    function real watchdog_ns();
+      real limit = 0.0;
+      foreach (tests[i]) limit += (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
+      return limit;
     endfunction
 
     task finish_run();
@@ -376,6 +394,7 @@ module troilite_mts_tb;
         return;
       end
       fr = exp_frames[0];
+      fr = race_follow(fr);
       want = fr.beat(beat_index);
       if (bf_data !== want) begin
         beat_mismatches++;
@@ -1555,23 +1574,248 @@ module troilite_mts_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // configuration writes against the firing-0 strobe
+
+    // Every race frame carries the same samples, and its link output must
+    // follow the model of the old configuration or of the new one throughout.
+    mts_frame race_carrier;
+    mts_frame race_model [2];
+    bit       race_match [2];
+    bit       race_torn = 0;
+    longint   race_strobe_cyc = 0;
+    real      race_strobe_ns = 0.0;
+    int       race_count = 0;
+    real      race_phase = -1.0;
+    int       race_first = 34;
+    int       race_span = 32;
+    int       race_tail = 1;
+    int       race_min_delayed = 4;
+    int       race_ready_limit = 12;
+
+    function mts_frame race_follow(mts_frame fr);
+      if (race_carrier == null || fr != race_carrier) return fr;
+      for (int i = 0; i < 2; i++)
+        if (race_match[i] && bf_data !== race_model[i].beat(beat_index)) race_match[i] = 1'b0;
+      if (race_match[1]) return race_model[1];
+      if (race_match[0]) return race_model[0];
+      if (!race_torn) begin
+        race_torn = 1;
+        fail($sformatf("%s (cycle %0d, %0.3f ns): beat %0d (range %0d, transmit %0d, partition %0d) at cycle %0d matches neither the old nor the new configuration",
+                       race_carrier.name, race_strobe_cyc, race_strobe_ns, beat_index, beat_index / 16,
+                       (beat_index / 4) % 4, beat_index % 4, cyc));
+      end
+      return race_model[0];
+    endfunction
+
+    function mts_frame race_model_of(mts_frame source, string name, int corr_scale, int readout_shift,
+                                     logic [31:0] enables);
+      mts_frame fr = new_frame(name, corr_scale, readout_shift, enables);
+      for (int p = 0; p < fr.n_parts; p++)
+        for (int c = 0; c < fr.n_channels; c++)
+          for (int f = 0; f < fr.n_firings; f++)
+            for (int r = 0; r < fr.n_ranges; r++) fr.x[p][c][f][r] = source.x[p][c][f][r];
+      fr.compute();
+      return fr;
+    endfunction
+
+    // Each write of CTRL or CHAN_EN starts its own exchange, so we write
+    // back to back, 20 ns apart. The first write puts back the old CTRL and
+    // starts an exchange that changes nothing. The other two land while it
+    // is in flight, and the next exchange carries both new values at once.
+    task race_writes(logic [31:0] old_ctrl, logic [31:0] ctrl, logic [31:0] enables);
+      logic [11:0] addr [3] = '{A_CTRL, A_CTRL, A_CHAN_EN};
+      logic [31:0] data [3];
+      data = '{old_ctrl, ctrl, enables};
+      for (int i = 0; i < 3; i++) begin
+        o_apb_sel = 1'b1;
+        o_apb_enable = 1'b0;
+        o_apb_write = 1'b1;
+        o_apb_addr = addr[i];
+        o_apb_wdata = data[i];
+        @(posedge pclk);
+        o_apb_enable = 1'b1;
+        @(posedge pclk);
+        if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+          fail($sformatf("back-to-back write %h to %h: apb_ready = %b, slverr = %b", data[i], addr[i], apb_ready,
+                         apb_slverr));
+      end
+      o_apb_sel = 1'b0;
+      o_apb_enable = 1'b0;
+      o_apb_write = 1'b0;
+      apb_last_write_ns = $realtime;
+    endtask
+
+    // The writes start on a pclk edge at one fixed phase of clk, so that the
+    // exchange crosses on the same clk edges in every frame and the write
+    // window keeps its place against the end of the writes.
+    task race_align();
+      while (apb_busy) @(posedge pclk);
+      apb_busy = 1;
+      for (int i = 0; ; i++) begin
+        real phase;
+        @(posedge pclk);
+        phase = $realtime - last_edge_ns;
+        if (race_phase < 0.0 && phase > ((i < 256) ? 0.344 : 0.25) && phase < ((i < 256) ? 0.356 : 0.5))
+          race_phase = phase;
+        if (race_phase >= 0.0 && phase > race_phase - 0.002 && phase < race_phase + 0.002) break;
+      end
+    endtask
+
+    // One frame against one change of configuration. Firing 0 is strobed
+    // offset cycles after the edge that ends the writes, or 2 us after it.
+    // Gives the cycles until every smpN_ready has risen and the model that
+    // the link followed (0 old, 1 new, -1 neither).
+    task race_frame(mts_frame old_model, mts_frame new_model, int offset, bit settle, output int delay,
+                    output int took);
+      logic [31:0] old_ctrl = {26'h0, 2'(old_model.readout_shift), 2'b00, 2'(old_model.corr_scale)};
+      logic [31:0] ctrl = {26'h0, 2'(new_model.readout_shift), 2'b00, 2'(new_model.corr_scale)};
+      longint      write_cyc;
+      bit [3:0]    seen = '0;
+
+      race_carrier.name = settle ? "cfg_race frame strobed 2 us after the write"
+                                 : $sformatf("cfg_race frame %0d, strobe %0d cycles after the write", race_count, offset);
+      old_model.name = {race_carrier.name, ", old configuration"};
+      new_model.name = {race_carrier.name, ", new configuration"};
+      race_model = '{old_model, new_model};
+      race_match = '{1'b1, 1'b1};
+      race_torn = 0;
+      race_carrier.fseq0 = next_fseq;
+      next_fseq += 4;
+      exp_frames.push_back(race_carrier);
+
+      race_align();
+      race_writes(old_ctrl, ctrl, new_model.chan_en);
+      write_cyc = cyc + 1;
+      apb_busy = 0;
+      if (settle) wait_until_ns(apb_last_write_ns + 2000.0);
+      else while (cyc < write_cyc + offset - 1) tick();
+      fire_firing(race_carrier, 0, 1, 0);
+      race_strobe_cyc = strobe_cyc;
+      race_strobe_ns = last_edge_ns;
+      if (!settle && strobe_cyc != write_cyc + offset)
+        fail($sformatf("%s: strobe at cycle %0d, %0d cycles after the write", race_carrier.name, strobe_cyc,
+                       strobe_cyc - write_cyc));
+
+      // smpN_ready
+      delay = 0;
+      for (int k = 1; k <= race_ready_limit + 8 && seen != 4'hF; k++) begin
+        tick();
+        for (int p = 0; p < 4; p++)
+          if (smp_ready[p] === 1'b1 && !seen[p]) begin
+            if (k <= 3) fail($sformatf("%s: stream %0d ready %0d cycles after the strobe", race_carrier.name, p, k));
+            seen[p] = 1'b1;
+            delay = k;
+          end
+      end
+      if (seen != 4'hF) delay = race_ready_limit + 9;
+      if (delay > race_ready_limit)
+        fail($sformatf("%s: smp_ready (%b) took %0d cycles after the strobe at cycle %0d, more than %0d",
+                       race_carrier.name, seen, delay, strobe_cyc, race_ready_limit));
+
+      run_frame(race_carrier, 150.0, 1, 1);
+      took = race_match[1] ? 1 : race_match[0] ? 0 : -1;
+    endtask
+
+    task test_cfg_race();
+      int          corr_scale [3] = '{1, 3, 2};
+      int          readout_shift [3] = '{0, 2, 1};
+      logic [31:0] enables [3] = '{32'hF7EF_DFBF, 32'h6DB6_DB6D, 32'hBEEF_7FF3};
+      mts_frame    model [3];
+      logic [31:0] st;
+      logic [31:0] strobe_errors;
+      int          frames;
+      int          now = 1;
+      int          baseline;
+      int          delay;
+      int          took;
+      int          offset;
+      int          first_delayed = -1;
+      int          last_delayed = -1;
+      int          delayed = 0;
+      int          slowest = 0;
+      string       outcome;
+
+      race_carrier = random_frame("cfg_race samples", 0, 0, 32'hFFFF_FFFF, 0, 0);
+      for (int i = 0; i < 3; i++)
+        model[i] = race_model_of(race_carrier, $sformatf("configuration %0d", i), corr_scale[i], readout_shift[i],
+                                 enables[i]);
+      set_config(corr_scale[0], readout_shift[0], enables[0]);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+      apb_rd(A_STATUS, st);
+      frames = st[15:8];
+      apb_rd(A_ERR_STROBE, strobe_errors);
+
+      // a write that ended 2 us before the strobe applies to that frame
+      race_frame(model[0], model[1], 0, 1, baseline, took);
+      if (took != 1) fail("the frame strobed 2 us after the write did not run on the new configuration");
+      note($sformatf("strobe 2 us after the write: smp_ready after %0d cycles", baseline));
+
+      // Three configurations in turn, so that a frame that runs on the one
+      // before the old one fails too. A start that waits for the write
+      // shows as a longer smpN_ready delay.
+      for (offset = race_first; offset < race_first + race_span; offset++) begin
+        int next = (now + 1) % 3;
+        if (last_delayed >= 0 && offset > last_delayed + race_tail) break;
+        race_count++;
+        race_frame(model[now], model[next], offset, 0, delay, took);
+        outcome = (took == 1) ? "new configuration" : (took == 0) ? "old configuration" : "neither configuration";
+        note($sformatf("strobe %0d cycles after the write: smp_ready after %0d cycles, %s", offset, delay, outcome));
+        if (delay > slowest) slowest = delay;
+        if (delay > baseline) begin
+          if (first_delayed < 0) first_delayed = offset;
+          last_delayed = offset;
+          delayed++;
+          if (took == 0)
+            fail($sformatf("cfg_race frame %0d: the start waited for the write but the frame ran on the old configuration",
+                           race_count));
+        end else if (first_delayed < 0 && took == 1) begin
+          fail($sformatf("cfg_race frame %0d: the start came ahead of the write window but the frame ran on the new configuration",
+                         race_count));
+        end
+        now = next;
+      end
+
+      // the sweep must reach past both ends of the window
+      note($sformatf("strobes %0d to %0d cycles after the write: %0d waited (%0d to %0d), smp_ready after %0d cycles at most",
+                     race_first, offset - 1, delayed, first_delayed, last_delayed, slowest));
+      if (delayed < race_min_delayed)
+        fail($sformatf("%0d strobes waited for the write, fewer than %0d: the sweep missed the write window", delayed,
+                       race_min_delayed));
+      else if (first_delayed == race_first)
+        fail($sformatf("the first strobe, %0d cycles after the write, waited: the sweep began inside the write window",
+                       race_first));
+      else if (last_delayed + race_tail >= race_first + race_span)
+        fail($sformatf("strobes %0d cycles after the write still waited: the sweep ended inside the write window",
+                       last_delayed));
+
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, strobe_errors, "strobes against writes are not overruns");
+      apb_rd(A_STATUS, st);
+      if (st[15:8] !== 8'(frames + race_count + 1))
+        fail($sformatf("STATUS.FRAMES = %0d after %0d race frames, want %0d", st[15:8], race_count + 1,
+                       8'(frames + race_count + 1)));
+    endtask
+
+    // ---------------------------------------------------------------------
 
     task run();
       build_codes();
       power_on_reset();
-      case (test_name)
-        "workload":     test_workload();
-        "random_order": test_random_order();
-        "link_hold":    test_link_hold();
-        "core_reset":   test_core_reset();
-        "apb_reset":    test_apb_reset();
-        "strobes":      test_strobes();
-        "enables":      test_enables();
-        "scales":       test_scales();
-        "order":        test_order();
-        "config_idle":  test_config_idle();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (tests[i])
+        case (tests[i])
+          "workload":     test_workload();
+          "random_order": test_random_order();
+          "link_hold":    test_link_hold();
+          "core_reset":   test_core_reset();
+          "apb_reset":    test_apb_reset();
+          "strobes":      test_strobes();
+          "enables":      test_enables();
+          "scales":       test_scales();
+          "order":        test_order();
+          "config_idle":  test_config_idle();
+          "cfg_race":     test_cfg_race();
+          default:        fail($sformatf("unknown test %s", tests[i]));
+        endcase
       ticks(10);
       if (exp_frames.size() != 0) fail($sformatf("%0d frames still expected at the end", exp_frames.size()));
       for (int p = 0; p < 4; p++)
@@ -1591,6 +1835,7 @@ module troilite_mts_tb;
     void'($value$plusargs("seed=%d", bench.seed));
     void'($value$plusargs("period_ns=%f", bench.period_ns));
     bench.rng = new(bench.seed);
+    bench.parse_tests();
     half = bench.period_ns / 2.0;
     fork
       bench.run();
@@ -1611,7 +1856,7 @@ module troilite_mts_tb;
         end
       end
       begin
-        #(WATCHDOG_NS);
+        #(bench.watchdog_ns());
         bench.fatal("watchdog: the run did not finish");
       end
     join

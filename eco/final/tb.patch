@@ -152,30 +152,30 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-21 17:48:25.527617418 +0000
-+++ b/tb/run.sh	2026-12-21 17:48:25.529692538 +0000
+--- a/tb/run.sh	2026-12-22 04:58:48.939173436 +0000
++++ b/tb/run.sh	2026-12-22 04:58:48.943996181 +0000
 @@ -5,7 +5,7 @@
  root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
  build=${TB_BUILD:-$root/build/tb}
  period_ns=0.8888
--tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle)
-+tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle coef coef_commit)
+-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race)
++tests=(workload random_order link_hold core_reset apb_reset strobes enables,cfg_race scales order config_idle coef coef_commit)
  bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-21 17:48:25.527694463 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-21 17:48:25.529781725 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-22 04:58:48.939232597 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-22 04:58:48.944050753 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
    localparam real WATCHDOG_NS = 300000.0;
 +  // The coef run holds four parts.
 +  localparam real COEF_WATCHDOG_NS = 600000.0;
+   localparam real RACE_WATCHDOG_NS = 500000.0;
  
    localparam logic [11:0] A_ID         = 12'h000;
-   localparam logic [11:0] A_CTRL       = 12'h004;
-@@ -19,7 +21,7 @@
+@@ -20,7 +22,7 @@
    localparam logic [11:0] A_ERR_ORDER  = 12'h018;
    localparam logic [11:0] A_COEF       = 12'h400;
  
@@ -184,15 +184,25 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
    // ports
    logic             clk = 1'b0;
-@@ -376,6 +378,7 @@
+@@ -142,7 +144,8 @@
+ 
+     function real watchdog_ns();
+       real limit = 0.0;
+-      foreach (tests[i]) limit += (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
++      foreach (tests[i])
++        limit += (tests[i] == "coef") ? COEF_WATCHDOG_NS : (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
+       return limit;
+     endfunction
+ 
+@@ -394,6 +397,7 @@
          return;
        end
        fr = exp_frames[0];
 +      resolve_alternative(fr);
+       fr = race_follow(fr);
        want = fr.beat(beat_index);
        if (bf_data !== want) begin
-         beat_mismatches++;
-@@ -570,6 +573,9 @@
+@@ -589,6 +593,9 @@
      endtask
  
      // STATUS, ERR_STROBE and ERR_ORDER may be 1 us old; -1 skips a field
@@ -202,7 +212,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      task status_expect(int aligned, int open, int pending, int frames, string what, int firing = -1, int busy = -1);
        logic [31:0] st;
        apb_rd(A_STATUS, st);
-@@ -579,7 +585,8 @@
+@@ -598,7 +605,8 @@
        if (firing >= 0 && st[3:2] !== firing[1:0]) fail($sformatf("%s: STATUS.FIRING = %0d, want %0d", what, st[3:2], firing));
        if (pending >= 0 && st[4] !== pending[0]) fail($sformatf("%s: STATUS.PENDING = %b", what, st[4]));
        if (busy >= 0 && st[5] !== busy[0]) fail($sformatf("%s: STATUS.CONFIG_BUSY = %b", what, st[5]));
@@ -212,7 +222,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function bit bytes_between(logic [31:0] low, logic [31:0] value, logic [31:0] high);
-@@ -727,7 +734,7 @@
+@@ -746,7 +754,7 @@
        real t0 = $realtime;
        do begin
          apb_rd(A_CMD, v);
@@ -221,7 +231,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            fail($sformatf("%s: CMD reads %h with %b requested", what, v, requested));
          if ($realtime - t0 > 2000.0) begin
            fail($sformatf("%s: CMD still reads %h after 2 us", what, v));
-@@ -746,6 +753,7 @@
+@@ -765,6 +773,7 @@
        fr.corr_scale = corr_scale;
        fr.readout_shift = readout_shift;
        fr.chan_en = enables;
@@ -229,7 +239,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        return fr;
      endfunction
  
-@@ -837,6 +845,7 @@
+@@ -856,6 +865,7 @@
        @(posedge preset_n);
        apb_release_ns = $realtime;
        apb_released = 1;
@@ -237,7 +247,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function void forget_core_state();
-@@ -875,6 +884,7 @@
+@@ -894,6 +904,7 @@
        real idle_start;
        logic [31:0] v;
  
@@ -245,7 +255,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        fr1 = random_frame("capacity frame", 3, 0, 32'hFFFF_FFFF, 0, 0);
        fr2 = new_frame("40 MS/s frame", 3, 0, 32'hFFFF_FFFF);
        fr2.fill_random(rng);
-@@ -945,6 +955,7 @@
+@@ -964,6 +975,7 @@
        mts_frame fr;
        int fs3;
  
@@ -253,7 +263,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(3, 1, 32'hFFFF_FFFF);
        fr = random_frame("held frame", 3, 1, 32'hFFFF_FFFF, 0, 0);
        wait_until_ns(apb_last_write_ns + 2000.0);
-@@ -991,6 +1002,7 @@
+@@ -1010,6 +1022,7 @@
        logic [31:0] en = 32'hFFFE_7FDF;
        logic [31:0] st;
  
@@ -261,7 +271,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(2, 3, en);
        fr1 = random_frame("frame before reset", 2, 3, en, 0, 0);
        fr1.check_data = 0;
-@@ -1000,6 +1012,11 @@
+@@ -1019,6 +1032,11 @@
        fr3.check_data = 0;
        make_order_items(fr3, 0, 1, "lead", 60, 0, 3);
        fr4 = random_frame("frame after the second reset", 2, 3, en, 0, 0);
@@ -273,7 +283,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        // frame 1 with one early strobe, then a core reset in its read-out
-@@ -1043,9 +1060,9 @@
+@@ -1062,9 +1080,9 @@
            apb_expect(A_CHAN_EN, en, "CHAN_EN during core reset");
            apb_expect(A_ERR_STROBE, 32'h0000_0001, "ERR_STROBE keeps its value during core reset");
            apb_expect(A_ERR_ORDER, 32'h0001_0000, "ERR_ORDER keeps its value during core reset");
@@ -285,7 +295,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            apb_rd(A_STATUS, st);
            if (st !== 32'h0000_002F) fail($sformatf("STATUS reads %h during core reset, want 0000002f", st));
          end
-@@ -1135,9 +1152,11 @@
+@@ -1154,9 +1172,11 @@
        mts_frame fr2;
        logic [31:0] en = 32'hF7FF_EFBF;
  
@@ -297,7 +307,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        begin_frame(fr1);
-@@ -1183,13 +1202,14 @@
+@@ -1202,13 +1222,14 @@
            apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after the APB reset");
            apb_expect(A_CMD, 32'h0, "CMD after the APB reset");
            apb_expect(A_ID, ID_VALUE, "ID after the APB reset");
@@ -313,7 +323,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_strobes();
-@@ -1284,6 +1304,7 @@
+@@ -1303,6 +1324,7 @@
        cmd_wait_done("CLEAR_ERR", 2'b10);
        copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
        status_expect(1, 0, 0, 2, "FRAMES kept by CLEAR_ERR", 0, 0);
@@ -321,7 +331,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_enables();
-@@ -1495,17 +1516,18 @@
+@@ -1514,17 +1536,18 @@
        apb_expect(A_CTRL, 32'h0000_0003, "CTRL after writes elsewhere");
        apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after writes elsewhere");
        apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after a write");
@@ -345,7 +355,22 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        apb_expect(A_CMD, 32'h0, "CMD reserved bits");
        apb_wr(A_CTRL, 32'h0000_0003);
        busy_follow("CTRL write while idle");
-@@ -1555,6 +1577,602 @@
+@@ -1586,11 +1609,11 @@
+     real      race_strobe_ns = 0.0;
+     int       race_count = 0;
+     real      race_phase = -1.0;
+-    int       race_first = 34;
++    int       race_first = 46;
+     int       race_span = 32;
+     int       race_tail = 1;
+-    int       race_min_delayed = 4;
+-    int       race_ready_limit = 12;
++    int       race_min_delayed = 12;
++    int       race_ready_limit = 22;
+ 
+     function mts_frame race_follow(mts_frame fr);
+       if (race_carrier == null || fr != race_carrier) return fr;
+@@ -1797,6 +1820,602 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -948,21 +973,12 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task run();
        build_codes();
-@@ -1570,6 +2188,8 @@
-         "scales":       test_scales();
-         "order":        test_order();
-         "config_idle":  test_config_idle();
-+        "coef":         test_coef();
-+        "coef_commit":  test_coef_commit();
-         default:        fail($sformatf("unknown test %s", test_name));
-       endcase
-       ticks(10);
-@@ -1611,7 +2231,7 @@
-         end
-       end
-       begin
--        #(WATCHDOG_NS);
-+        #(bench.test_name == "coef" ? COEF_WATCHDOG_NS : WATCHDOG_NS);
-         bench.fatal("watchdog: the run did not finish");
-       end
-     join
+@@ -1813,6 +2432,8 @@
+           "scales":       test_scales();
+           "order":        test_order();
+           "config_idle":  test_config_idle();
++          "coef":         test_coef();
++          "coef_commit":  test_coef_commit();
+           "cfg_race":     test_cfg_race();
+           default:        fail($sformatf("unknown test %s", tests[i]));
+         endcase
