@@ -230,3 +230,98 @@ extremes and random sets.
      - Fields read back as stored, unextended, and keep their low 10 bits.
        The word that meets a snapshot load may be old or new.
      - ``coef`` (read-back)
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (:doc:`plan`, section Release 1.1) and its ECO plan
+were reviewed from the documents, the RTL change, the ECO script and its
+timing reports alone, by working the cases below through them. The first
+row is the fault that release 1.1 removes. The reviewer worked the window,
+the APB reset, back-to-back writes and scan in full, and the core reset and
+the snapshot's arrival only in part, because the documents do not give the
+cycles from the snapshot's arrival to the writer's wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Release 1.0: a firing-0 strobe in any of four successive cycles
+       while the writer waits for the gates starts a frame on part of the
+       new configuration (``cfg_race`` fails with the strobe 35 to 38
+       cycles after the write).
+     - high
+     - The sequencer holds every start from the writer's wait to its last
+       write. Made by an ECO on release 1.0's routed top.
+     - ``cfg_race`` (fails on release 1.0, passes on 1.1 and in the final
+       revision's ``enables,cfg_race`` run)
+   * - A start in the cycle the snapshot arrives, before the writer leaves
+       idle, could take the new readout shift with the old partition
+       settings.
+     - none
+     - The readout shift enters its shadow only with the scale write, so
+       such a start runs whole on the old configuration.
+     - ``cfg_race`` (its sweep starts before the first held start)
+   * - The strobe in each cycle of the window, through the wait, both
+       writes and the two closing cycles.
+     - none
+     - Starts in the wait and the writes are held, and the first start
+       granted runs whole on the new configuration.
+     - ``cfg_race``
+   * - A core reset or an APB reset inside the window.
+     - none
+     - A core reset clears the writer, sequencer and partitions, and the
+       exchange after it rewrites all. An APB reset leaves the core side's
+       copy, so the set in flight stays whole and the reset values follow in
+       a second exchange.
+     - ``core_reset``, ``apb_reset``
+   * - Back-to-back writes of ``CTRL`` and ``CHAN_EN``: each write starts
+       its own exchange, so a frame can run on the new ``CTRL`` with the old
+       ``CHAN_EN``.
+     - low
+     - The interface says that a configuration is what one exchange
+       carries, and when two writes travel together.
+     - ``cfg_race`` (three writes in one exchange)
+   * - The interface gave 17 cycles from a strobe that meets a write to
+       ``smpN_ready``, and the final revision's section gave 12 for the
+       base.
+     - medium
+     - Measured at most 9 in the base and 17 in the final revision. The
+       base keeps 12, since the gates that the firing needs are already
+       open for the write. The final revision's 22 stands.
+     - ``cfg_race`` (checks 12 in the base, 22 in the final revision)
+   * - The entry pin is found as the one load of the enable's buffer tree
+       inside the fan-in of both start registers. A load that reaches only
+       one sequencer register would be missed.
+     - medium
+     - The sign-off's equivalence check proves the changed netlist equal
+       to the resynthesised RTL of release 1.1, every register included.
+     - sign-off ``equiv`` and ``rtl``
+   * - The plan said the new path had several hundred picoseconds to
+       spare; the report gives 129 ps at the slow corner, with a 177 ps
+       slew on the 175 um decode net.
+     - low
+     - The plan gives the slack as reported. The slew is within the limits
+       of the sign-off's electrical check.
+     - ECO stage's timing reports, sign-off ``slack`` and ``electrical``
+   * - Detailed routing in the ECO checked only that every net was routed,
+       not its rule violations.
+     - low
+     - The ECO stage fails on any violation in the router's report. The
+       sign-off's routing, DRC and LVS checks read the merged GDS.
+     - ECO stage, sign-off ``routing``, ``drc``, ``lvs``
+   * - The new cells could touch a scan chain or the test enable.
+     - none
+     - They sit on functional logic only; chains and ``scan_en`` are
+       unchanged, and shift mode is timed at every corner.
+     - ``check-scan-top``, sign-off ``slack`` in mode ``shift``
+   * - ``ID`` reads revision 1 in both releases, so software cannot tell
+       release 1.0 from 1.1.
+     - low
+     - Not changed. Release 1.1 keeps the smallest change, and only
+       release 1.1 of the base goes to the SoC.
+     - none

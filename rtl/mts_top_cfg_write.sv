@@ -81,7 +81,10 @@ module mts_top_cfg_write #(
     end
   end
 
-  assign writing = we_q;
+  // A start in the cycle before the first write would reach the partitions together with
+  // that write, and a firing-0 start would then take a partly written set. The wait for
+  // the gates therefore counts as writing too.
+  assign writing = we_q | (state_q == OPEN);
   assign we      = we_q;
   assign addr    = {5'd0, scale_q};
 

@@ -599,8 +599,8 @@ diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
  
    assign apb_rdata = read_value & {32{apb_sel & ~apb_write}};
 diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
---- a/rtl/mts_top_cfg_write.sv	2026-12-21 16:01:38.035149450 +0000
-+++ b/rtl/mts_top_cfg_write.sv	2026-12-21 16:24:16.193770442 +0000
+--- a/rtl/mts_top_cfg_write.sv	2026-12-22 04:30:19.198727186 +0000
++++ b/rtl/mts_top_cfg_write.sv	2026-12-22 04:30:19.213533515 +0000
 @@ -1,26 +1,30 @@
  // Core-side configuration writer. A new snapshot opens every partition's root gate,
  // and once the gates have been open for two cycles it writes the channel enables
@@ -707,7 +707,7 @@ diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
      end
    end
  
-@@ -63,41 +81,50 @@
+@@ -63,21 +81,25 @@
    end
  
    assign idle   = state_q == IDLE;
@@ -740,11 +740,9 @@ diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
      end
    end
  
--  assign writing = we_q;
-+  // A start in the cycle before the first write would reach the partitions together with
-+  // that write, and a firing-0 start would then take a partly written set. The wait for
-+  // the gates therefore counts as writing too.
-+  assign writing = we_q | (state_q == OPEN);
+@@ -86,21 +108,23 @@
+   // the gates therefore counts as writing too.
+   assign writing = we_q | (state_q == OPEN);
    assign we      = we_q;
 -  assign addr    = {5'd0, scale_q};
 +  assign addr    = {1'b0, coefficient_q, 1'b0, index_q};
