@@ -11,12 +11,12 @@
 # build/checks.
 
 CHECKS_BUILD := $(BUILD)/checks
-TOP_FINAL_DEF := $(TOP_BUILD)/final/troilite_mts.def
+TOP_FINAL_DEF := $(TOP_SIGNED_FINAL)/troilite_mts.def
 PART_LEF := $(PART_VIEWS)/mts_part.lef
 
 # Parasitics for flat timing, one file a corner: CORNER=FILE, and the top netlist
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= slow=$(TOP_RESULTS)/6_final.spef fast=$(TOP_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_SIGNED_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= slow=$(TOP_SIGNED_RESULTS)/6_final.spef fast=$(TOP_SIGNED_RESULTS)/6_final.spef
 FLAT_PART_SPEF ?= slow=$(PART_RESULTS)/6_final.spef fast=$(PART_RESULTS)/6_final.spef
 
 # A check: $(1) name of its record in build/checks, $(2) command
@@ -52,13 +52,14 @@ check-reset-x:
 
 # Top: these need the routed top and fail until it exists
 check-scan-top:
-	$(call check_run,scan_top,python3 scripts/check_scan_shift.py troilite_mts)
+	$(call check_run,scan_top,python3 scripts/check_scan_shift.py troilite_mts --netlist $(TOP_SIGNED_RESULTS)/6_final.v)
 
 check-slvt:
 	$(call check_run,slvt,python3 scripts/check_slvt.py $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF))
 
 check-idle-power-top:
-	$(call check_run,idle_power_top,python3 scripts/check_idle_power.py troilite_mts)
+	$(call check_run,idle_power_top,python3 scripts/check_idle_power.py troilite_mts \
+	    --netlist $(TOP_SIGNED_RESULTS)/6_final.v --spef $(TOP_SIGNED_RESULTS)/6_final.spef)
 
 check-channels:
 	$(call check_run,channels,python3 scripts/check_channels.py $(TOP_FINAL_DEF) $(PART_LEF))

@@ -30,9 +30,9 @@ ci-function:
 
 ci-flow: ci-part equiv-part place-part check-part check-test
 
-ci-early: place-part views-part synth-top
+ci-early: place-part views-part $(TOP_SIGNED_SYNTH)
 	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
-	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --early $(TOP_BUILD)/synth/troilite_mts.v -j 8 --out $(CI_BUILD)/troilite_mts_early
+	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --early $(TOP_SIGNED_SYNTH) -j 8 --out $(CI_BUILD)/troilite_mts_early
 
 # Layout pictures for the README, from the routed levels, and the partition's placement
 # density with the fill of the rows above its SRAMs. The final revision's pictures
@@ -40,13 +40,16 @@ ci-early: place-part views-part synth-top
 PICTURES := doc/images/$(if $(filter base,$(REVISION)),,$(REVISION)_)
 .PHONY: doc-pictures
 doc-pictures: $(PICTURES)mts_part.png $(PICTURES)troilite_mts.png $(PICTURES)mts_part_density.png
+ifeq ($(REVISION),base)
+doc-pictures: doc/images/troilite_mts_eco.png
+endif
 
 $(PICTURES)mts_part.png: $(PART_BUILD)/final/mts_part.def
 	@mkdir -p $(@D) $(BUILD)/pictures
 	PICTURE_WIDTH=640 $(call picture,$<,$(BUILD)/pictures/mts_part.png,$(PART_MACRO_LEF))
 	cp $(BUILD)/pictures/mts_part.png $@
 
-$(PICTURES)troilite_mts.png: $(TOP_FINAL)/troilite_mts.def
+$(PICTURES)troilite_mts.png: $(TOP_SIGNED_FINAL)/troilite_mts.def
 	@mkdir -p $(@D) $(BUILD)/pictures
 	PICTURE_WIDTH=1200 $(call picture,$<,$(BUILD)/pictures/troilite_mts.png,$(TOP_MACRO_LEFS))
 	cp $(BUILD)/pictures/troilite_mts.png $@
@@ -58,3 +61,14 @@ $(PICTURES)mts_part_density.png: $(PART_BUILD)/placed.def flow/common/density.tc
 	    $(IMAGE_EXE) -exit -no_init flow/common/density.tcl > $(BUILD)/pictures/mts_part_density.log 2>&1
 	@grep '^band above' $(BUILD)/pictures/mts_part_density.log
 	cp $(BUILD)/pictures/mts_part_density.png $@
+
+# Close-up of release 1.1's ECO on the top: its cells and every net on their pins. Highlights
+# need the viewer's window, which runs off screen.
+doc/images/troilite_mts_eco.png: $(TOP_SIGNED_FINAL)/troilite_mts.def flow/common/picture_eco.tcl
+	@mkdir -p $(@D) $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/troilite_mts_eco.png \
+	    PICTURE_CELLS='eco11_*' PICTURE_MARGIN=12 PICTURE_WIDTH=1600 \
+	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	    $(IMAGE_EXE) -gui -exit -no_init flow/common/picture_eco.tcl > $(BUILD)/pictures/troilite_mts_eco.log 2>&1
+	@grep '^close-up' $(BUILD)/pictures/troilite_mts_eco.log
+	cp $(BUILD)/pictures/troilite_mts_eco.png $@

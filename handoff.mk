@@ -13,26 +13,27 @@ handoff-top: $(HANDOFF)/troilite_mts/SHA256SUMS
 views-top: $(TOP_VIEWS)/troilite_mts.lef
 
 # The top's own abstract and timing views, one corner a session as for the partition
-$(TOP_STAMPS)/views: FORCE $(TOP_FINAL)/troilite_mts.def
-	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_SETUP) flow/common/views.tcl,)
+$(TOP_STAMPS)/views: FORCE $(TOP_SIGNED_FINAL)/troilite_mts.def
+	$(call stamp,$(TOP_SIGNED_RESULTS)/6_final.odb $(TOP_SETUP) flow/common/views.tcl,)
 
 $(TOP_VIEWS)/troilite_mts.lef: $(TOP_STAMPS)/views
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	for corner in typical fast slow; do \
-	    $(call top_run,flow/common/views.tcl,views_$$corner, \
+	    $(call top_signed_run,flow/common/views.tcl,views_$$corner, \
 	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D) \
 	        VIEW_TYPICAL_LIBS=$(PART_VIEWS)/mts_part_typical.lib); \
 	done
 
-# One folder a level: $(1) level, $(2) views folder, $(3) step runner
+# One folder a level: $(1) level, $(2) views folder, $(3) step runner, $(4) final folder,
+# $(5) results folder
 define handoff_level
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(@D)/
+	cp $(4)/$(1).gds $(4)/$(1).def $(@D)/
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(@D)/
-	cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.v $(@D)/$(1).v
-	cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef $(@D)/$(1).spef
+	cp $(5)/6_final.v $(@D)/$(1).v
+	cp $(5)/6_final.spef $(@D)/$(1).spef
 	for mode in $(HANDOFF_MODES); do \
 	    $(call $(3),flow/common/write_sdc.tcl,handoff_sdc_$$mode,SDC_MODE=$$mode SDC_OUT=$(@D)/$(1)_$$mode.sdc); \
 	done
@@ -42,8 +43,8 @@ endef
 
 $(HANDOFF)/mts_part/SHA256SUMS: $(PART_FINAL)/mts_part.def $(PART_VIEWS)/mts_part.lef flow/common/write_sdc.tcl \
                                  constraints/mts_part.sdc
-	$(call handoff_level,mts_part,$(PART_VIEWS),part_run)
+	$(call handoff_level,mts_part,$(PART_VIEWS),part_run,$(PART_FINAL),$(PART_RESULTS))
 
-$(HANDOFF)/troilite_mts/SHA256SUMS: $(TOP_FINAL)/troilite_mts.def $(TOP_VIEWS)/troilite_mts.lef \
+$(HANDOFF)/troilite_mts/SHA256SUMS: $(TOP_SIGNED_FINAL)/troilite_mts.def $(TOP_VIEWS)/troilite_mts.lef \
                                      flow/common/write_sdc.tcl constraints/troilite_mts.sdc
-	$(call handoff_level,troilite_mts,$(TOP_VIEWS),top_run)
+	$(call handoff_level,troilite_mts,$(TOP_VIEWS),top_signed_run,$(TOP_SIGNED_FINAL),$(TOP_SIGNED_RESULTS))

@@ -1,10 +1,17 @@
 include = "signoff/troilite_mts.limits.toml"
 design = "designs/troilite_mts.json"
 
+# Release 1.1 is a functional ECO on release 1.0's routed top: three new cells on fill
+# sites, with every cell of release 1.0 in its place. The check does not count the fill
+# cells that the ECO took out, so none is listed as an exception.
+[frozen]
+start = "build/troilite_mts/final/troilite_mts.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
 [files]
-synth = "build/troilite_mts/synth/troilite_mts.v"
-def = "build/troilite_mts/final/troilite_mts.def"
-gds = "build/troilite_mts/final/troilite_mts.gds"
+synth = "build/troilite_mts/eco/synth/troilite_mts.v"
+def = "build/troilite_mts/eco/final/troilite_mts.def"
+gds = "build/troilite_mts/eco/final/troilite_mts.gds"
 
 [[mode]]
 name = "func"
