@@ -34,6 +34,9 @@ e0e0db9     mts_part        clean build   +32.6    0          +11.5      0      
 e0e0db9     troilite_mts    clean build   +37.1    0          +10.0      0         0      21,938, 4,183 um2
 e0e0db9     mts_part_final  clean build   +30.4    0          +6.3       0         0      16,585, 3,027 um2
 e0e0db9     troilite_mts_f  clean build   +28.0    0          +12.0      0         0      25,247, 4,882 um2
+e8de328     troilite_mts    ECO 1.1       +17.4    0          +11.7      -         0      21,941
+cd4d8a6     mts_part        clean build   +32.6    0          +11.5      0         0      14,215, 2,640 um2
+cd4d8a6     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The trial placement ran before the SRAM keep-out went from 2 to 4 um and
@@ -56,7 +59,14 @@ Records:
 - ``007-final-revision.rst``: the final revision on the frozen floorplan, what
   failed on the way, its figures against the base, and the clean rebuild and
   release runs of both revisions
+- ``008-release-1.1.rst``: the frame-start race, its failing run on release
+  1.0, the change, the ECO on release 1.0's routed top with its cells, nets
+  and slack before and after, and release 1.1's clean rebuild and release
+  runs
 
-``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9 are the
-sign-off runs of ``make signoff`` in a clean clone of that commit, recorded
-with ``--record``; ``runs/signoff.csv`` holds their figures.
+``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9 and of
+cd4d8a6 are the sign-off runs of ``make signoff`` in a clean clone of that
+commit, recorded with ``--record``; ``runs/signoff.csv`` holds the figures of
+cd4d8a6. In that rebuild both final configurations gave the figures of their
+e0e0db9 rows. The row of e8de328 is the ECO stage's own extraction, with the
+worst hold at the fast corner; the ECO's routing left no violation.

@@ -40,7 +40,7 @@ troilite_mts,bench_idle_end_ns,46214.7
 troilite_mts,bench_idle_start_ns,44014.2
 troilite_mts,bench_sustained_end_ns,43996.5
 troilite_mts,bench_sustained_start_ns,17778.3
-troilite_mts,cell_area_um2,4182.62
+troilite_mts,cell_area_um2,4182.86
 troilite_mts,core_area_um2,133105
 troilite_mts,die_area_um2,136832
 troilite_mts,excepted_endpoints,584
@@ -49,10 +49,10 @@ troilite_mts,hold_slack_ns,0.009989
 troilite_mts,max_delays_ns,0.8888
 troilite_mts,period_ns,0.8888
 troilite_mts,power_mw,229.802
-troilite_mts,setup_slack_ns,0.037131
-troilite_mts,synth_cells,17939
+troilite_mts,setup_slack_ns,0.035021
+troilite_mts,synth_cells,17926
 troilite_mts,timed_endpoints,33568
-troilite_mts,wire_length_um,403692
+troilite_mts,wire_length_um,403895
 troilite_mts_final,bench_channel_msps,68.62
 troilite_mts_final,bench_idle_end_ns,46218.2
 troilite_mts_final,bench_idle_start_ns,44017.8
