@@ -314,6 +314,14 @@ cycles from the snapshot's arrival to the writer's wait.
      - The ECO stage fails on any violation in the router's report. The
        sign-off's routing, DRC and LVS checks read the merged GDS.
      - ECO stage, sign-off ``routing``, ``drc``, ``lvs``
+   * - Hold of the new paths at the fast corner. The review did not work
+       this case; the row gives the reports that answer it.
+     - none
+     - The new cells lie on paths from the writer's state register to the
+       sequencer's start registers. The ECO stage reports +123.1 ps of
+       hold at FF through the entry (+105.3 ps before), and the sign-off's
+       worst hold of the top at FF is +10.0 ps, as in release 1.0.
+     - ECO stage's timing reports, sign-off ``slack`` at FF
    * - The new cells could touch a scan chain or the test enable.
      - none
      - They sit on functional logic only; chains and ``scan_en`` are

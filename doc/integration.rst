@@ -12,8 +12,13 @@ the strip above them. The ports and registers are specified in
 :doc:`interface`, and the design in :doc:`plan`.
 
 There are two revisions. The base revision (``ID`` reads 0x4D545301) is the
-design at RTL freeze. The final revision (``ID`` reads 0x4D545302) adds a gain
-and phase correction for each channel, loaded through ``COEF``. Both revisions
+design at RTL freeze with one late change, delivered as release 1.1: the
+sequencer holds a firing start while the core side writes a configuration, so
+a frame never runs on part of a new one. Release 1.1's top is an ECO on
+release 1.0's layout, with the same outline, pins, placement and clock tree.
+``ID`` reads the same in both releases. The final revision (``ID`` reads
+0x4D545302) adds a gain and phase correction for each channel, loaded through
+``COEF``. Both revisions
 have the same ports, outline, pin positions, macro placement and power grid, so
 the SoC floorplan is the same for either. Figures below belong to the base
 revision unless they are marked otherwise.
@@ -124,17 +129,19 @@ Both clocks must arrive free-running. The block gates its own trees. The top's
 ``clk`` tree runs along the strip and drops to each partition's clock pin at
 the middle of its north edge, and each partition's tree hangs below its own root
 clock gate. Skew over every register and SRAM clock pin of both levels is held
-within 100 ps (76.8 ps at SS in the base revision and 91.2 ps in the
-final, on the layouts of the clean rebuild of commit e0e0db9).
+within 100 ps (76.8 ps at SS in the base revision's release 1.1, on the
+layouts of the clean rebuild of commit cd4d8a6, as in release 1.0, and
+91.2 ps in the final, on those of commit e0e0db9).
 
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
 table gives the rising edge at an input transition of 20 ps, from the base
-revision's hand-off views of the layouts of the clean rebuild of commit
-e0e0db9. The early figure carries the 0.95 derate and the late one the
-1.05 derate. The arcs grow slowly with the input transition (for example
-542.1 ps late for ``clk`` at 80 ps in the slow view). The final revision's
-views give their own figures, in the second table.
+revision's hand-off views of release 1.1, from the clean rebuild of commit
+cd4d8a6. Release 1.0's views give the same figures. The early figure carries
+the 0.95 derate and the late one the 1.05 derate. The arcs grow slowly with
+the input transition (for example 542.1 ps late for ``clk`` at 80 ps in the
+slow view). The final revision's views give their own figures, in the second
+table.
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
@@ -144,10 +151,10 @@ typical   TT, 0.70 V, 25 C     335.9 ps        403.2 ps        40.7 ps         4
 fast      FF, 0.77 V, 0 C      275.8 ps        330.6 ps        33.1 ps         38.0 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
-The final revision's hand-off views, from the same clean rebuild, give the
-figures below. Its ``pclk`` tree is deeper, because the 32 ``COEF`` words and
-the larger configuration snapshot put 1,445 flops on ``pclk`` (165 in the
-base).
+The final revision's hand-off views, from the clean rebuild of commit
+e0e0db9, give the figures below. Its ``pclk`` tree is deeper, because the 32
+``COEF`` words and the larger configuration snapshot put 1,445 flops on
+``pclk`` (165 in the base).
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
@@ -336,8 +343,9 @@ holds no test patterns.
 Hand-off views
 --------------
 
-``make handoff`` writes the base revision's views to ``build/handoff/``, and
-``make final/handoff`` writes the final revision's to ``build/final/handoff/``.
+``make handoff`` writes the base revision's views to ``build/handoff/``, those
+of the top from release 1.1's ECO, and ``make final/handoff`` writes the final
+revision's to ``build/final/handoff/``.
 ``make signoff`` writes both. Each has a folder for each level,
 ``troilite_mts/`` and ``mts_part/``, with the files below and their checksums
 in ``SHA256SUMS``.
@@ -395,11 +403,8 @@ Known weaknesses
 - The partition's IR drop is taken with ideal supplies at its M6 pins. The
   top's drop at those pins adds to it, 2.16% in all against 3% in the base
   revision and 2.21% in the final.
-- In the base revision a firing-0 start in the cycle before the configuration
-  writer's first write can reach the partitions together with that write, so
-  that a frame starts with the new enables and the old scale. It was found by
-  reading the RTL, and no test of the base shows it. The final revision counts
-  the writer's wait for its clock gates as writing and does not have it.
+- Software cannot tell release 1.0 of the base revision from release 1.1,
+  because ``ID`` reads the same in both.
 - In the final revision, after an APB reset during an exchange, the set that
   the core side writes stays whole by a timing margin of about 5 ns, not by
   the handshake.
