@@ -1,5 +1,6 @@
 # gatesyn script: gatesyn tools/synth.tcl TOP OUT_DIR SDC SOURCES..
-# Environment: FLOW_HOME, VT_LIST (first gives the tie cells), MACRO_LIBS, BLACKBOXES, NUM_CORES.
+# Environment: FLOW_HOME, VT_LIST (first gives the tie cells), MACRO_LIBS, BLACKBOXES, NUM_CORES,
+# KEEP_MODULES (kept in place, for the area record by unit only).
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
 file mkdir $out
@@ -41,6 +42,10 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
+# Area by unit: each named module built where it stands, with the times of the whole design
+set keep_modules [env_or KEEP_MODULES ""]
+if {$keep_modules ne ""} { set_keep_hierarchy -in_place {*}$keep_modules }
+
 set read_args {-ignore_assertions}
 foreach module [env_or BLACKBOXES ""] { lappend read_args -blackbox $module }
 read_rtl -top $top {*}$read_args {*}$sources
@@ -51,4 +56,5 @@ write_netlist $out/$top.v
 
 report_results
 report_cell_usage -flat
+if {$keep_modules ne ""} { report_cell_usage }
 report_estimate -path_count 4
