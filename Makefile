@@ -5,6 +5,7 @@
 #   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
 #   make signoff (both revisions, every level from the sources through sign-off), handoff, views-top
+#   make area-part area-top (area by unit and by cause, for the record)
 #   make final/TARGET (any target above, for the final revision)
 #
 # A stage reruns when the content of its inputs changes: each has a stamp file holding a
@@ -637,6 +638,42 @@ $(FINAL_SRC)/patched: $(BUILD)/final/stamps/src
 final/%: frozen-base $(FINAL_SRC)/patched
 	$(MAKE) --no-print-directory REVISION=final $*
 endif
+
+# Area record: synthesis with each unit kept in place, by unit, and the placed and routed
+# partition and the routed top by what put each cell there. Figures only, no verdict.
+PART_UNITS := mts_part_ingress mts_part_history mts_part_correlator mts_part_scale \
+              mts_part_accumulator mts_part_sequencing mts_icg \
+              $(if $(wildcard $(SRC)rtl/mts_part_correction.sv),mts_part_correction)
+TOP_UNITS := mts_top_apb mts_top_cfg_xing mts_top_cfg_write mts_top_collect mts_top_link \
+             mts_top_reset mts_top_retime mts_top_round mts_top_seq mts_top_status_xing \
+             mts_icg mts_sync mts_reset_sync
+AREA_LEFS := $(CELL_LEFS) $(PART_MACRO_LEF)
+
+.PHONY: area-part area-top
+area-part: $(PART_BUILD)/placed.def $(PART_FINAL)/mts_part.def
+	@rm -rf $(PART_BUILD)/area
+	@mkdir -p $(PART_BUILD)/area
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MACRO_LIBS=$(ASAP7_NLDM)/fakeram_256x128.lib \
+	    KEEP_MODULES='$(PART_UNITS)' $(SYNTH_CMD) mts_part $(PART_BUILD)/area/synth \
+	    constraints/mts_part.sdc $(PART_SOURCES) > $(PART_BUILD)/area/synth.log 2>&1
+	python3 tools/area_by_unit.py $(PART_BUILD)/area/synth.log > $(PART_BUILD)/area/units.txt
+	python3 scripts/area_by_cause.py $(PART_BUILD)/synth/mts_part.v $(PART_BUILD)/placed.def \
+	    $(AREA_LEFS) > $(PART_BUILD)/area/placed.txt
+	python3 scripts/area_by_cause.py $(PART_BUILD)/synth/mts_part.v $(PART_FINAL)/mts_part.def \
+	    $(AREA_LEFS) > $(PART_BUILD)/area/routed.txt
+	@cd $(PART_BUILD)/area && for f in units placed routed; do echo "== mts_part $$f"; cat $$f.txt; done
+
+area-top: $(TOP_SIGNED_FINAL)/troilite_mts.def
+	@rm -rf $(TOP_BUILD)/area
+	@mkdir -p $(TOP_BUILD)/area
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) BLACKBOXES=mts_part KEEP_MODULES='$(TOP_UNITS)' \
+	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_VIEWS)/mts_part_slow.lib" \
+	    $(SYNTH_CMD) troilite_mts $(TOP_BUILD)/area/synth constraints/troilite_mts.sdc $(RTL) \
+	    > $(TOP_BUILD)/area/synth.log 2>&1
+	python3 tools/area_by_unit.py $(TOP_BUILD)/area/synth.log > $(TOP_BUILD)/area/units.txt
+	python3 scripts/area_by_cause.py $(TOP_SIGNED_SYNTH) $(TOP_SIGNED_FINAL)/troilite_mts.def \
+	    $(CELL_LEFS) $(TOP_MACRO_LEFS) > $(TOP_BUILD)/area/routed.txt
+	@cd $(TOP_BUILD)/area && for f in units routed; do echo "== troilite_mts $$f"; cat $$f.txt; done
 
 # Own checks, hand-off views and CI
 -include checks.mk
