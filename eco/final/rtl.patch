@@ -1,6 +1,6 @@
 diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
---- a/rtl/mts_part.sv	2026-12-21 16:01:38.034817989 +0000
-+++ b/rtl/mts_part.sv	2026-12-21 16:17:15.116418002 +0000
+--- a/rtl/mts_part.sv	2026-12-22 15:57:52.539301890 +0000
++++ b/rtl/mts_part.sv	2026-12-22 15:57:52.543702021 +0000
 @@ -1,6 +1,7 @@
  // Troilite-MTS partition for one sample stream of CHANNELS channels.
 -// Each accepted sample shifts its channel's history, and the 16-sample window is
@@ -23,7 +23,7 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
    logic [TAG-1:0]            ing_chan;
    logic [7:0]                ing_range;
    logic [23:0]               ing_data;
-+  logic                      product_valid;
++  logic                      second_valid;
 +  logic                      corrected_valid;
 +  logic [TAG-1:0]            corrected_chan;
  
@@ -72,7 +72,7 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
 +    .ing_valid       (ing_valid),
 +    .ing_chan        (ing_chan),
 +    .ing_range       (ing_range),
-+    .product_valid   (product_valid),
++    .second_valid   (second_valid),
 +    .corrected_valid (corrected_valid),
 +    .corrected_chan  (corrected_chan),
 +    .stage_valid     (stage_valid),
@@ -81,10 +81,15 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
    );
  
    // ingress
-@@ -126,19 +137,35 @@
-     .ing_data       (ing_data)
-   );
- 
+@@ -123,7 +134,24 @@
+     .ing_valid      (ing_valid),
+     .ing_chan       (ing_chan),
+     .ing_range      (ing_range),
+-    .ing_data       (ing_data)
++    .ing_data       (ing_data),
++    .scan_en        (scan_en)
++  );
++
 +  // gain and phase correction
 +  logic [23:0] corrected_data;
 +
@@ -97,13 +102,12 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
 +    .ing_valid      (ing_valid),
 +    .ing_chan       (ing_chan),
 +    .ing_data       (ing_data),
-+    .product_valid  (product_valid),
++    .second_valid   (second_valid),
 +    .corrected_data (corrected_data)
-+  );
-+
-   // history and snapshot
-   logic [15:0][23:0] snapshot;
+   );
  
+   // history and snapshot
+@@ -132,13 +160,13 @@
    mts_part_history #(
      .CHANNELS (CHANNELS)
    ) u_history (
@@ -126,11 +130,11 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
    // correlator bank and scale
 diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 --- a/rtl/mts_part_correction.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mts_part_correction.sv	2026-12-21 16:27:37.934309019 +0000
-@@ -0,0 +1,93 @@
-+// Gain and phase correction of each sample ahead of the history. In the first stage the
-+// sample's channel selects its active coefficient w = a + jb, and the four products of w
-+// with I and Q are registered. In the second the corrected I and Q are formed in units of
++++ b/rtl/mts_part_correction.sv	2026-12-22 15:57:52.542598432 +0000
+@@ -0,0 +1,90 @@
++// Gain and phase correction of each sample ahead of the history. A sample stays in the
++// ingress register for two cycles, and one pair of multipliers serves both: the first
++// cycle forms I' = a * I - b * Q and the second Q' = b * I + a * Q, each in units of
 +// 1/256, rounded to the nearest integer with ties to even and saturated to 12 bits.
 +module mts_part_correction #(
 +  parameter int CHANNELS = 8,
@@ -142,7 +146,7 @@ diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 +  input  logic                      ing_valid,
 +  input  logic [TAG-1:0]            ing_chan,
 +  input  logic [23:0]               ing_data,
-+  input  logic                      product_valid,
++  input  logic                      second_valid,
 +  output logic [23:0]               corrected_data
 +);
 +
@@ -156,74 +160,71 @@ diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 +    end
 +  end
 +
-+  // products
++  // Products of the cycle: a * I and -b * Q in the first, a * Q and b * I in the second.
++  // The sign goes on the sample, so that one sum serves both cycles.
 +  logic signed [9:0]  a;
 +  logic signed [9:0]  b;
 +  logic signed [11:0] i;
 +  logic signed [11:0] q;
-+  logic               product_clk;
-+  logic signed [21:0] product_ai_q;
-+  logic signed [21:0] product_bq_q;
-+  logic signed [21:0] product_bi_q;
-+  logic signed [21:0] product_aq_q;
++  logic signed [11:0] sample_a;
++  logic signed [12:0] sample_b;
++  logic signed [21:0] product_a;
++  logic signed [22:0] product_b;
 +
 +  assign a = selected[9:0];
 +  assign b = selected[19:10];
 +  assign i = ing_data[23:12];
 +  assign q = ing_data[11:0];
 +
-+  mts_icg u_product_gate (
++  assign sample_a  = second_valid ? q : i;
++  assign sample_b  = second_valid ? 13'(i) : -13'(q);
++  assign product_a = a * sample_a;
++  assign product_b = b * sample_b;
++
++  // One half is added with the sum, so a remainder of exactly one half leaves the low
++  // byte at zero, and then only an even result is kept.
++  logic signed [22:0] sum;
++  logic               tie;
++  logic        [14:0] rounded;
++  logic        [11:0] corrected;
++
++  assign sum     = product_a + product_b + 23'sd128;
++  assign tie     = sum[7:0] == 8'd0;
++  assign rounded = {sum[22:9], sum[8] & ~tie};
++
++  assign corrected = (rounded[14:11] == {4{rounded[14]}}) ? rounded[11:0]
++                   : {rounded[14], {11{~rounded[14]}}};
++
++  // I' in the first cycle, Q' in the second
++  logic first_clk;
++  logic second_clk;
++
++  mts_icg u_first_gate (
 +    .clk         (clk),
 +    .enable      (ing_valid),
 +    .test_enable (scan_en),
-+    .gated_clk   (product_clk)
++    .gated_clk   (first_clk)
 +  );
 +
-+  always_ff @(posedge product_clk) begin
-+    product_ai_q <= a * i;
-+    product_bq_q <= b * q;
-+    product_bi_q <= b * i;
-+    product_aq_q <= a * q;
-+  end
-+
-+  // sums, I in [1] and Q in [0]
-+  logic [1:0][22:0] sum;
-+
-+  assign sum[1] = product_ai_q - product_bq_q;
-+  assign sum[0] = product_bi_q + product_aq_q;
-+
-+  // rounding and saturation
-+  logic [1:0][11:0] corrected;
-+
-+  for (genvar c = 0; c < 2; c++) begin : g_component
-+    logic        round_up;
-+    logic [14:0] rounded;
-+
-+    // A remainder of exactly one half rounds up only onto an even result.
-+    assign round_up = sum[c][7] & (sum[c][8] | (|sum[c][6:0]));
-+    assign rounded  = sum[c][22:8] + 15'(round_up);
-+
-+    assign corrected[c] = (rounded[14:11] == {4{rounded[14]}}) ? rounded[11:0]
-+                        : {rounded[14], {11{~rounded[14]}}};
-+  end
-+
-+  logic corrected_clk;
-+
-+  mts_icg u_corrected_gate (
++  mts_icg u_second_gate (
 +    .clk         (clk),
-+    .enable      (product_valid),
++    .enable      (second_valid),
 +    .test_enable (scan_en),
-+    .gated_clk   (corrected_clk)
++    .gated_clk   (second_clk)
 +  );
 +
-+  always_ff @(posedge corrected_clk) begin
-+    corrected_data <= corrected;
++  always_ff @(posedge first_clk) begin
++    corrected_data[23:12] <= corrected;
++  end
++
++  always_ff @(posedge second_clk) begin
++    corrected_data[11:0] <= corrected;
 +  end
 +
 +endmodule
 diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
---- a/rtl/mts_part_history.sv	2026-12-21 16:01:38.034933365 +0000
-+++ b/rtl/mts_part_history.sv	2026-12-21 16:02:29.484523700 +0000
+--- a/rtl/mts_part_history.sv	2026-12-22 15:57:52.539449377 +0000
++++ b/rtl/mts_part_history.sv	2026-12-22 15:57:52.543657918 +0000
 @@ -1,6 +1,6 @@
  // Sample history of every channel and the window snapshot for the correlator.
  // A channel's history is clocked only on its own samples and at a firing start, when
@@ -289,8 +290,8 @@ diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
  
  endmodule
 diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
---- a/rtl/mts_part_ingress.sv	2026-12-21 16:01:38.034957310 +0000
-+++ b/rtl/mts_part_ingress.sv	2026-12-21 16:02:45.646034075 +0000
+--- a/rtl/mts_part_ingress.sv	2026-12-22 15:57:52.539495453 +0000
++++ b/rtl/mts_part_ingress.sv	2026-12-22 15:57:52.542735969 +0000
 @@ -1,8 +1,8 @@
  // Sample ingress of the partition. Samples are taken into port registers, where each
  // one gets its channel's range count as its range index and is checked against the
@@ -302,9 +303,39 @@ diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
  module mts_part_ingress #(
    parameter int CHANNELS = 8,
    localparam int TAG = $clog2(CHANNELS)
+@@ -25,7 +25,8 @@
+   output logic                ing_valid,
+   output logic [TAG-1:0]      ing_chan,
+   output logic [7:0]          ing_range,
+-  output logic [23:0]         ing_data
++  output logic [23:0]         ing_data,
++  input  logic                scan_en
+ );
+ 
+   // port registers
+@@ -145,7 +146,18 @@
+     else          ing_valid <= forward;
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The ingress register loads only with a sample and holds it through both cycles of
++  // the correction.
++  logic ingress_clk;
++
++  mts_icg u_ingress_gate (
++    .clk         (clk),
++    .enable      (forward),
++    .test_enable (scan_en),
++    .gated_clk   (ingress_clk)
++  );
++
++  always_ff @(posedge ingress_clk) begin
+     ing_chan  <= head_chan;
+     ing_range <= head_range;
+     ing_data  <= head_data & {24{|(chan_enable & head_select)}};
 diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
---- a/rtl/mts_part_sequencing.sv	2026-12-21 16:01:38.035007955 +0000
-+++ b/rtl/mts_part_sequencing.sv	2026-12-21 16:17:15.115893940 +0000
+--- a/rtl/mts_part_sequencing.sv	2026-12-22 15:57:52.539589369 +0000
++++ b/rtl/mts_part_sequencing.sv	2026-12-22 15:57:52.542786665 +0000
 @@ -1,33 +1,40 @@
  // Firing sequencing, configuration and pipeline stage tracking of the partition.
  // A start opens the firing, and seq_done toggles once every channel has its last
@@ -361,7 +392,7 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
 +  input  logic                      ing_valid,
 +  input  logic [TAG-1:0]            ing_chan,
 +  input  logic [7:0]                ing_range,
-+  output logic                      product_valid,
++  output logic                      second_valid,
 +  output logic                      corrected_valid,
 +  output logic [TAG-1:0]            corrected_chan,
 +  output logic [7:4]                stage_valid,
@@ -370,7 +401,7 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
  );
  
    // Firing start and index take no reset, so a start on the edge that releases the
-@@ -64,26 +71,78 @@
+@@ -64,26 +71,77 @@
      end
    end
  
@@ -417,11 +448,10 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
 +    coefficient <= reset_n ? coefficient_shadow : {CHANNELS{UNITY}};
 +  end
 +
-+  // pipeline delay line, from the product register on
++  // Pipeline delay line. The ingress register holds a sample through both correction
++  // cycles, so the tags join the line at the corrected-sample register.
    logic           snapshot_valid;
-+  logic [TAG-1:0] product_chan;
    logic [TAG-1:0] snapshot_chan;
-+  logic [7:0]     product_range;
 +  logic [7:0]     corrected_range;
    logic [7:0]     snapshot_range;
  
@@ -429,20 +459,20 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
 -    if (!reset_n) {stage_valid, snapshot_valid} <= '0;
 -    else          {stage_valid, snapshot_valid} <= {stage_valid[6:4], snapshot_valid, ing_valid};
 +    if (!reset_n) begin
-+      {stage_valid, snapshot_valid, corrected_valid, product_valid} <= '0;
++      {stage_valid, snapshot_valid, corrected_valid, second_valid} <= '0;
 +    end else begin
-+      {stage_valid, snapshot_valid, corrected_valid, product_valid}
-+        <= {stage_valid[6:4], snapshot_valid, corrected_valid, product_valid, ing_valid};
++      {stage_valid, snapshot_valid, corrected_valid, second_valid}
++        <= {stage_valid[6:4], snapshot_valid, corrected_valid, second_valid, ing_valid};
 +    end
    end
  
    always_ff @(posedge clk) begin
 -    {stage_chan, snapshot_chan}   <= {stage_chan[6:4], snapshot_chan, ing_chan};
 -    {stage_range, snapshot_range} <= {stage_range[6:4], snapshot_range, ing_range};
-+    {stage_chan, snapshot_chan, corrected_chan, product_chan}
-+      <= {stage_chan[6:4], snapshot_chan, corrected_chan, product_chan, ing_chan};
-+    {stage_range, snapshot_range, corrected_range, product_range}
-+      <= {stage_range[6:4], snapshot_range, corrected_range, product_range, ing_range};
++    {stage_chan, snapshot_chan, corrected_chan}
++      <= {stage_chan[6:4], snapshot_chan, corrected_chan, ing_chan};
++    {stage_range, snapshot_range, corrected_range}
++      <= {stage_range[6:4], snapshot_range, corrected_range, ing_range};
    end
  
    // open firing and done toggle
@@ -450,14 +480,14 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
    logic done_event;
  
 -  assign pipeline_busy = ingress_busy | ing_valid | snapshot_valid | (|stage_valid);
-+  assign pipeline_busy = ingress_busy | ing_valid | product_valid | corrected_valid | snapshot_valid
++  assign pipeline_busy = ingress_busy | ing_valid | second_valid | corrected_valid | snapshot_valid
 +                       | (|stage_valid);
    assign done_event    = firing_open & all_done & ~pipeline_busy;
  
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
---- a/rtl/mts_top_apb.sv	2026-12-21 16:01:38.035123201 +0000
-+++ b/rtl/mts_top_apb.sv	2026-12-21 16:14:25.742745832 +0000
+--- a/rtl/mts_top_apb.sv	2026-12-22 15:57:52.539853785 +0000
++++ b/rtl/mts_top_apb.sv	2026-12-22 15:57:52.542898134 +0000
 @@ -1,38 +1,41 @@
  // APB slave with the register map. Every access ends in its first access-phase cycle
  // once the APB side is out of reset, and read data and the error response are decoded
@@ -599,8 +629,8 @@ diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
  
    assign apb_rdata = read_value & {32{apb_sel & ~apb_write}};
 diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
---- a/rtl/mts_top_cfg_write.sv	2026-12-22 04:30:19.198727186 +0000
-+++ b/rtl/mts_top_cfg_write.sv	2026-12-22 04:30:19.213533515 +0000
+--- a/rtl/mts_top_cfg_write.sv	2026-12-22 15:57:52.539897627 +0000
++++ b/rtl/mts_top_cfg_write.sv	2026-12-22 15:57:52.543125480 +0000
 @@ -1,26 +1,30 @@
  // Core-side configuration writer. A new snapshot opens every partition's root gate,
  // and once the gates have been open for two cycles it writes the channel enables
@@ -771,8 +801,8 @@ diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
  
  endmodule
 diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
---- a/rtl/mts_top_cfg_xing.sv	2026-12-21 16:01:38.035194184 +0000
-+++ b/rtl/mts_top_cfg_xing.sv	2026-12-21 16:13:53.352614743 +0000
+--- a/rtl/mts_top_cfg_xing.sv	2026-12-22 15:57:52.539941720 +0000
++++ b/rtl/mts_top_cfg_xing.sv	2026-12-22 15:57:52.543186194 +0000
 @@ -1,28 +1,34 @@
  // Configuration and command crossing from pclk to clk, each a four-phase handshake.
 -// The APB side holds a snapshot of CTRL and CHAN_EN (or the CMD bits) while its request
@@ -897,8 +927,8 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
    logic [1:0] cmd_pending_q;
    logic [1:0] cmd_hold_q;
 diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
---- a/rtl/troilite_mts.sv	2026-12-21 16:01:38.035416771 +0000
-+++ b/rtl/troilite_mts.sv	2026-12-21 16:13:53.353116664 +0000
+--- a/rtl/troilite_mts.sv	2026-12-22 15:57:52.540335969 +0000
++++ b/rtl/troilite_mts.sv	2026-12-22 15:57:52.543256115 +0000
 @@ -84,19 +84,21 @@
    );
  
