@@ -112,7 +112,10 @@ PART_FLOORPLAN_SETTINGS := FLOORPLAN_DEF=$(PART_FROZEN)/mts_part_floorplan.def D
 PART_PIN_SETTINGS := PRE_IO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/common/frozen_pins.tcl \
                      FROZEN_PINS=$(PART_FROZEN)/mts_part_pins.tcl
 PART_FROZEN_INPUTS := $(PART_FROZEN)/mts_part_floorplan.def $(PART_FROZEN)/mts_part_pins.tcl \
-                      flow/common/frozen_pins.tcl
+                      flow/common/frozen_pins.tcl flow/common/port_buffers.tcl
+# In release 1.2's partition the timing-driven global placement took the port buffers
+# off cfg_wdata[18] and cfg_wdata[19], which the sign-off's electrical check fails.
+PART_PIN_SETTINGS += POST_GLOBAL_PLACE_TCL=$(PROJECT_ROOT)/flow/common/port_buffers.tcl
 endif
 
 # A step of the flow run as a script of its own: $(1) script, $(2) log name, $(3) settings
