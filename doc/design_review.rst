@@ -333,3 +333,94 @@ cycles from the snapshot's arrival to the writer's wait.
      - Not changed. Release 1.1 keeps the smallest change, and only
        release 1.1 of the base goes to the SoC.
      - none
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 to the final partition (:doc:`plan`, section Final
+revision, Pipeline) was reviewed before it was made, from :doc:`plan`,
+:doc:`interface`, the integration notes, this table and the planned change
+with its RTL alone. The reviewer modelled the new arithmetic bit for bit and
+the correction's two cycles, the tags and the active set cycle by cycle, and
+worked the cases below. Two low faults were found. The setup timing of the
+new single-cycle path and the clock gate on the ingress register could not
+be settled from those inputs, and the layout answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A one-cycle reset at the partition's ``rst_n`` after a coefficient
+       write that no firing-0 start has applied, then a start of firing 1:
+       with the active set loading the shadows through reset, the partition
+       corrects with the written set, where the interface says that a core
+       reset sets every coefficient to unity.
+     - low
+     - The planned removal of the active set's reset multiplexer was
+       withdrawn. The active set loads unity on every reset edge as before,
+       so the partition needs no minimum reset width.
+     - ``check-reset-x``, ``core_reset``
+   * - The scan chains of each partition lose 99 flops, so the chain
+       lengths in the integration notes and the plan's budget no longer
+       hold.
+     - low
+     - Both restated from the new layout.
+     - ``check-scan-part``, ``check-scan-top``
+   * - Rounding and saturation at the extremes: ``a`` or ``b`` at -512,
+       +511 and unity on samples of -2048 and +2047, ties of both signs.
+     - none
+     - The new sum with one half added, the lowest bit cleared on a zero low
+       byte and the saturation equal the specification's formula for every
+       exact sum from -2,098,176 to 2,098,175, for all 1,048,576 coefficient
+       pairs on 121 samples and on 10^8 random inputs. No width overflows,
+       ``-Q`` of -2048 included.
+     - the reviewer's bit-level model; ``coef`` (extremes), ``--check``
+   * - A commit whose exchange ends at a firing-0 start with a sample in
+       C1 or C2, so that ``I'`` and ``Q'`` take different sets.
+     - none
+     - A firing closes only when ``ing_valid`` and ``second_valid`` are low,
+       and samples come only after the start, so the active set never
+       changes between a sample's two cycles.
+     - ``coef_commit``
+   * - ``COEF`` writes during a frame and while ``rst_n`` is low.
+     - none
+     - Writes reach the shadows only, and the active set changes at a
+       firing-0 start. A core reset sets both sets to unity, and the
+       exchange after it rewrites the shadows before the first firing 0.
+     - ``coef_commit``, ``core_reset``
+   * - An APB reset in the middle of an exchange.
+     - none
+     - Not touched by the change: the APB side, the snapshot and the writer
+       are as in release 1.0.
+     - ``apb_reset``
+   * - Samples of different channels at the highest rate, one every two
+       cycles: each must take its own coefficient, data, channel and range.
+     - none
+     - The ingress register holds a sample through C1 and C2, because
+       ``forward`` needs ``ing_valid`` low. The history reads the
+       corrected-sample register only in the ``corrected_valid`` cycle,
+       before the next sample's ``I'`` is written.
+     - ``random_order``, ``workload``
+   * - The select, both products, their sum and the saturation in one cycle,
+       where the plan's old estimate gave 510 ps and 380 ps for the two
+       halves of the work.
+     - none
+     - Synthesis builds the products, the half and the sum as one sum of
+       partial products, with no increment for the rounding. On the routed
+       partition the worst such path, from ``ing_chan`` to
+       ``corrected_data[20]``, keeps 36.5 ps at the slow corner with the
+       flow's extraction, after 47.7 ps of launch latency that the gated
+       ingress clock adds. The sign-off's worst setup slack of the
+       partition is +40.9 ps.
+     - sign-off ``slack``
+   * - ``forward`` drives the ingress register's clock gate from logic of
+       the same cycle, and so loses the latency below the gate.
+     - none
+     - The gate's enable keeps 163.4 ps of setup slack at the slow corner
+       with the flow's extraction, and the sign-off's clock gating checks
+       pass.
+     - sign-off ``slack`` (clock gating checks)
