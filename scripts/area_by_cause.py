@@ -12,7 +12,7 @@ ADDED = [
     ("hold buffers", re.compile(r"hold\d+$")),
     ("repair buffers", re.compile(r"(rebuffer|split|wire|max_cap|max_length|load_slew)\d+$")),
     ("repair remaps", re.compile(r"remap\d+$")),
-    ("port buffers", re.compile(r"(input|output)\d+$")),
+    ("port buffers", re.compile(r"(input|output|port_buffer)\d+$")),
     ("clock tree", re.compile(r"(clkbuf|clkload|cts|delaybuf)")),
     ("taps and row ends", re.compile(r"(TAP_|PHY_EDGE_ROW)")),
 ]
