@@ -37,10 +37,19 @@ e0e0db9     troilite_mts_f  clean build   +28.0    0          +12.0      0      
 e8de328     troilite_mts    ECO 1.1       +17.4    0          +11.7      -         0      21,941
 cd4d8a6     mts_part        clean build   +32.6    0          +11.5      0         0      14,215, 2,640 um2
 cd4d8a6     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
+trial       mts_part_final  placed        -        -          -          -         -      2,851 um2 (55.7%)
+ecf8d46     mts_part_final  sign-off      +32.1    0          +14.2      0         0      16,234, 2,935 um2; electrical failed
+6557641     mts_part        clean build   +32.6    0          +11.5      0         0      14,215, 2,640 um2
+6557641     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
+6557641     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
+6557641     troilite_mts_f  clean build   +38.4    0          +11.9      0         0      25,177, 4,859 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
-The trial placement ran before the SRAM keep-out went from 2 to 4 um and
-before the global router's reserve was lowered, on the same RTL as 0a348c5.
+The first trial placement ran before the SRAM keep-out went from 2 to 4 um
+and before the global router's reserve was lowered, on the same RTL as
+0a348c5. The trial of ``mts_part_final`` placed release 1.2's RTL (ecf8d46)
+in a work tree of its own before the port-buffer hook; the sign-off row of
+ecf8d46 is the run that failed on the port buffers.
 
 Records:
 
@@ -63,10 +72,15 @@ Records:
   1.0, the change, the ECO on release 1.0's routed top with its cells, nets
   and slack before and after, and release 1.1's clean rebuild and release
   runs
+- ``009-area-recovery.rst``: the final partition's area by unit and by cause,
+  the coefficient copies of both levels, the correction on two multipliers
+  (release 1.2), its trials, the port buffers, and the figures before and
+  after
 
-``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9 and of
-cd4d8a6 are the sign-off runs of ``make signoff`` in a clean clone of that
+``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6
+and 6557641 are the sign-off runs of ``make signoff`` in a clean clone of that
 commit, recorded with ``--record``; ``runs/signoff.csv`` holds the figures of
-cd4d8a6. In that rebuild both final configurations gave the figures of their
-e0e0db9 rows. The row of e8de328 is the ECO stage's own extraction, with the
+6557641. In the rebuild of cd4d8a6 both final configurations gave the figures
+of their e0e0db9 rows, and in that of 6557641 both base configurations gave
+the figures of their cd4d8a6 rows. The row of e8de328 is the ECO stage's own extraction, with the
 worst hold at the fast corner; the ECO's routing left no violation.

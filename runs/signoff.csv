@@ -21,20 +21,20 @@ mts_part_final,bench_idle_end_ns,46218.2
 mts_part_final,bench_idle_start_ns,44017.8
 mts_part_final,bench_sustained_end_ns,44000
 mts_part_final,bench_sustained_start_ns,17780
-mts_part_final,cell_area_um2,3026.55
-mts_part_final,cells_over_base,1.17582
-mts_part_final,cells_over_plan,0.547148
+mts_part_final,cell_area_um2,2940.87
+mts_part_final,cells_over_base,1.12512
+mts_part_final,cells_over_plan,0.523556
 mts_part_final,core_area_um2,3966.87
 mts_part_final,die_area_um2,21005.7
 mts_part_final,excepted_endpoints,0
 mts_part_final,exceptions,2
-mts_part_final,hold_slack_ns,0.006269
+mts_part_final,hold_slack_ns,0.013408
 mts_part_final,period_ns,0.8888
-mts_part_final,power_mw,52.4902
-mts_part_final,setup_slack_ns,0.030398
-mts_part_final,synth_cells,14773
-mts_part_final,timed_endpoints,21274
-mts_part_final,wire_length_um,248449
+mts_part_final,power_mw,52.0495
+mts_part_final,setup_slack_ns,0.040932
+mts_part_final,synth_cells,14136
+mts_part_final,timed_endpoints,20880
+mts_part_final,wire_length_um,250422
 troilite_mts,bench_channel_msps,68.62
 troilite_mts,bench_idle_end_ns,46214.7
 troilite_mts,bench_idle_start_ns,44014.2
@@ -58,18 +58,18 @@ troilite_mts_final,bench_idle_end_ns,46218.2
 troilite_mts_final,bench_idle_start_ns,44017.8
 troilite_mts_final,bench_sustained_end_ns,44000
 troilite_mts_final,bench_sustained_start_ns,17780
-troilite_mts_final,cell_area_um2,4882.45
-troilite_mts_final,cells_over_base,1.15256
-troilite_mts_final,cells_over_plan,1.72375
+troilite_mts_final,cell_area_um2,4859.28
+troilite_mts_final,cells_over_base,1.15362
+troilite_mts_final,cells_over_plan,1.72533
 troilite_mts_final,core_area_um2,133105
 troilite_mts_final,die_area_um2,136832
 troilite_mts_final,excepted_endpoints,904
 troilite_mts_final,exceptions,10
-troilite_mts_final,hold_slack_ns,0.012031
+troilite_mts_final,hold_slack_ns,0.011947
 troilite_mts_final,max_delays_ns,0.8888
 troilite_mts_final,period_ns,0.8888
-troilite_mts_final,power_mw,233.256
-troilite_mts_final,setup_slack_ns,0.027992
-troilite_mts_final,synth_cells,20685
+troilite_mts_final,power_mw,231.564
+troilite_mts_final,setup_slack_ns,0.038398
+troilite_mts_final,synth_cells,20704
 troilite_mts_final,timed_endpoints,39186
-troilite_mts_final,wire_length_um,442481
+troilite_mts_final,wire_length_um,450612
