@@ -18,7 +18,9 @@ a frame never runs on part of a new one. Release 1.1's top is an ECO on
 release 1.0's layout, with the same outline, pins, placement and clock tree.
 ``ID`` reads the same in both releases. The final revision (``ID`` reads
 0x4D545302) adds a gain and phase correction for each channel, loaded through
-``COEF``. Both revisions
+``COEF``, and is delivered as release 1.2, whose partition forms the
+correction on fewer cells than release 1.0's with the same behaviour at every
+port. ``ID`` reads the same in both. Both revisions
 have the same ports, outline, pin positions, macro placement and power grid, so
 the SoC floorplan is the same for either. Figures below belong to the base
 revision unless they are marked otherwise.
@@ -110,8 +112,9 @@ together       3%                                           2.16%
 
 The measured figures are those of the base revision's sign-off runs on the
 layouts of the clean rebuild of commit e0e0db9, at the sustained window of
-the workload run. The final revision's are 2.01% at the top and 0.21% in
-the partition, 2.21% together.
+the workload run. The final revision's, in release 1.2 on the layouts of the
+clean rebuild of commit 6557641, are 1.99% at the top and 0.27% in the
+partition, 2.25% together.
 
 Clocks
 ------
@@ -131,7 +134,7 @@ the middle of its north edge, and each partition's tree hangs below its own root
 clock gate. Skew over every register and SRAM clock pin of both levels is held
 within 100 ps (76.8 ps at SS in the base revision's release 1.1, on the
 layouts of the clean rebuild of commit cd4d8a6, as in release 1.0, and
-91.2 ps in the final, on those of commit e0e0db9).
+84.5 ps in the final revision's release 1.2, on those of commit 6557641).
 
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
@@ -151,25 +154,26 @@ typical   TT, 0.70 V, 25 C     335.9 ps        403.2 ps        40.7 ps         4
 fast      FF, 0.77 V, 0 C      275.8 ps        330.6 ps        33.1 ps         38.0 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
-The final revision's hand-off views, from the clean rebuild of commit
-e0e0db9, give the figures below. Its ``pclk`` tree is deeper, because the 32
+The final revision's hand-off views of release 1.2, from the clean rebuild of
+commit 6557641, give the figures below. Its ``pclk`` tree is deeper, because the 32
 ``COEF`` words and the larger configuration snapshot put 1,445 flops on
 ``pclk`` (165 in the base).
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    420.3 ps        525.7 ps        188.1 ps        214.6 ps
-typical   TT, 0.70 V, 25 C     321.6 ps        397.4 ps        143.2 ps        162.0 ps
-fast      FF, 0.77 V, 0 C      263.4 ps        323.8 ps        117.1 ps        131.8 ps
+slow      SS, 0.63 V, 100 C    448.8 ps        545.3 ps        188.4 ps        216.5 ps
+typical   TT, 0.70 V, 25 C     339.3 ps        410.6 ps        144.1 ps        163.7 ps
+fast      FF, 0.77 V, 0 C      277.0 ps        335.8 ps        118.2 ps        133.3 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
 The port budgets below do not count from the clock pin. They count from the
 clock's arrival at the register nearest the mean arrival of the block's own
 tree, and the hand-off SDC names that register with ``-reference_pin`` (in the
 base hand-off, ``u_link.bf_data[10]`` for ``clk`` and
-``u_cfg_xing.cfg_hold_q[25]`` for ``pclk``; in the final hand-off
-``u_reorder[0].u_collect.slot_data[22]`` and ``u_apb.g_coef[0].coef_q[0]``). The SoC's registers at these ports must
+``u_cfg_xing.cfg_hold_q[25]`` for ``pclk``; in the final hand-off of
+release 1.2 ``u_reorder[1].u_collect.arrived_q[4]`` and
+``u_cfg_xing.cfg_hold_q[205]``). The SoC's registers at these ports must
 therefore be clocked at about the block's mean arrival, roughly 500 ps after
 the ``clk`` pin at SS. The SoC's clock tree should take the block's clock
 pins as sinks with the insertion delay of the views' clock tree arcs.
@@ -325,8 +329,8 @@ netlist. Chain lengths come from the scan stitch of each revision's layouts.
 ==============  ================================  ========  ====================  ====================
 chains          ports                             clock     flops, base           flops, final
 ==============  ================================  ========  ====================  ====================
-4N to 4N + 3    ``scan_in[4N + i]`` to            ``clk``   1,056, 1,056, 1,056,  1,170, 1,170, 1,170,
-(N = 0 to 3)    ``scan_out[4N + i]``, through               1,057                 1,171
+4N to 4N + 3    ``scan_in[4N + i]`` to            ``clk``   1,056, 1,056, 1,056,  1,145, 1,146, 1,145,
+(N = 0 to 3)    ``scan_out[4N + i]``, through               1,057                 1,146
                 ``u_partN``
 16, 17, 18      ``scan_in[16]`` to                ``clk``   2,489, 2,490, 2,490   2,507, 2,508, 2,508
                 ``scan_in[18]``, the top's own

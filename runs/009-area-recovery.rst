@@ -170,8 +170,14 @@ Sign-off and figures
 --------------------
 
 The sign-off and own-check figures are from the clean rebuild of commit
-6557641 (``runs/signoff.csv``); the area by cause is from
+6557641 (``runs/signoff.csv``), which gave SIGNOFF PASS on all four
+configurations with ``--record`` in 2 hours 28 minutes at 8 threads, with
+every own check and the frozen-floorplan check passing. ``signoff run
+--release`` on each configuration of that same rebuild, in folders of their
+own, gave SIGNOFF PASS as well. The area by cause is from
 ``make final/area-part`` on layouts that are byte for byte that rebuild's.
+No new mutant survived: the final revision keeps the two survivors of its
+partition and the six of its top that the README lists.
 
 ==================================  ===============  ===============  ===============
 figure                              base (1.1)       final 1.0        final 1.2
