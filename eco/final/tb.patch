@@ -180,7 +180,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
    localparam logic [11:0] A_COEF       = 12'h400;
  
 -  localparam logic [31:0] ID_VALUE = 32'h4D54_5301;
-+  localparam logic [31:0] ID_VALUE = 32'h4D54_5302;
++  localparam logic [31:0] ID_VALUE = 32'h4D54_5303;
  
    // ports
    logic             clk = 1'b0;
