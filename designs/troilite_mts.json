@@ -72,7 +72,8 @@
       "+test=scales",
       "+test=order",
       "+test=config_idle",
-      "+test=cfg_race"
+      "+test=cfg_race",
+      "+test=apb_reset_xing"
     ]
   },
   "spec": "doc/plan.rst",

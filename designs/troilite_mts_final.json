@@ -67,7 +67,7 @@
       "+test=random_order",
       "+test=link_hold",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_reset_xing",
       "+test=strobes",
       "+test=enables,cfg_race",
       "+test=scales",

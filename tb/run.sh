@@ -5,7 +5,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
 period_ns=0.8888
-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race)
+tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing)
 bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
 
 # design sources: TB_DUT_FILES overrides, packages go first

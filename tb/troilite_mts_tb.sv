@@ -10,6 +10,16 @@ module troilite_mts_tb;
   localparam real APB_DRIVE   = 1.0;
   localparam real WATCHDOG_NS = 300000.0;
   localparam real RACE_WATCHDOG_NS = 500000.0;
+  localparam real XING_WATCHDOG_NS = 2500000.0;
+  localparam int  XING_MAX_OFFSET = 30;
+
+  // Slow core period of apb_reset_xing, 4.5 times the nominal one. The
+  // final revision's set stays whole after an APB reset by a margin of
+  // about 5 ns only. At this period its writer's ten writes take 40 ns,
+  // while the APB side may load the next snapshot 20 ns after the reset
+  // drops its request, so resets at several successive pclk edges land
+  // inside the writes and not at one clock phase only.
+  localparam real XING_SLOW_PERIOD_NS = 4.0;
 
   localparam logic [11:0] A_ID         = 12'h000;
   localparam logic [11:0] A_CTRL       = 12'h004;
@@ -142,7 +152,9 @@ module troilite_mts_tb;
 
     function real watchdog_ns();
       real limit = 0.0;
-      foreach (tests[i]) limit += (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
+      foreach (tests[i])
+        limit += (tests[i] == "apb_reset_xing") ? XING_WATCHDOG_NS
+               : (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
       return limit;
     endfunction
 
@@ -395,7 +407,7 @@ module troilite_mts_tb;
       end
       fr = exp_frames[0];
       fr = race_follow(fr);
-      want = fr.beat(beat_index);
+      want = expected_beat(fr);
       if (bf_data !== want) begin
         beat_mismatches++;
         if (fr.check_data && beat_mismatches <= 8) begin
@@ -1797,6 +1809,310 @@ module troilite_mts_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // APB reset across a configuration exchange
+
+    // Every frame of the run carries the same samples. Each channel's words
+    // are followed against two models, so that a frame that runs partly on
+    // each shows which channels took which.
+    mts_frame  xing_carrier;
+    mts_frame  xing_model [2];
+    bit [31:0] xing_match [2];   // by channel 8p + c, as in CHAN_EN
+    real       xing_nominal_ns = 0.8888;
+
+    function logic [255:0] expected_beat(mts_frame fr);
+      int r = beat_index / 16;
+      int t = (beat_index / 4) % 4;
+      int p = beat_index % 4;
+      if (xing_carrier == null || fr != xing_carrier) return fr.beat(beat_index);
+      for (int i = 0; i < 2; i++)
+        for (int c = 0; c < CHANNELS; c++)
+          if (bf_data[32 * c +: 32] !== xing_model[i].word[p][c][t][r]) xing_match[i][8 * p + c] = 1'b0;
+      return bf_data;
+    endfunction
+
+    function void xing_queue(string name, mts_frame first, mts_frame second);
+      xing_carrier.name = name;
+      xing_model = '{first, second};
+      xing_match = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      xing_carrier.fseq0 = next_fseq;
+      next_fseq += 4;
+      exp_frames.push_back(xing_carrier);
+    endfunction
+
+    static function string index_list(bit [31:0] m);
+      string s = "";
+      for (int i = 0; i < 32; i++) begin
+        int j = i;
+        if (!m[i]) continue;
+        while (j < 31 && m[j + 1]) j++;
+        s = {s, (s == "") ? "" : ", ", (j == i) ? $sformatf("%0d", i) : $sformatf("%0d-%0d", i, j)};
+        i = j;
+      end
+      return (s == "") ? "none" : s;
+    endfunction
+
+    // channels whose words differ somewhere between two models
+    function bit [31:0] differing_channels(mts_frame first, mts_frame second);
+      bit [31:0] m = '0;
+      for (int p = 0; p < first.n_parts; p++)
+        for (int c = 0; c < first.n_channels; c++)
+          for (int t = 0; t < first.n_firings; t++)
+            for (int r = 0; r < first.n_ranges; r++)
+              if (first.word[p][c][t][r] !== second.word[p][c][t][r]) m[8 * p + c] = 1'b1;
+      return m;
+    endfunction
+
+    // the model that every channel followed, or -1 and the channels by model
+    function int xing_verdict(output string detail);
+      for (int i = 0; i < 2; i++)
+        if (xing_match[i] == 32'hFFFF_FFFF) begin
+          detail = xing_model[i].name;
+          return i;
+        end
+      detail = $sformatf("channels %s on %s, %s on %s, %s on neither", index_list(xing_match[0]), xing_model[0].name,
+                         index_list(xing_match[1]), xing_model[1].name, index_list(~(xing_match[0] | xing_match[1])));
+      return -1;
+    endfunction
+
+    task set_period(real ns);
+      tick();
+      period_ns = ns;
+      ticks(4);
+    endtask
+
+    // one APB access, returning at the edge that ends it
+    task xing_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
+      o_apb_sel = 1'b1;
+      o_apb_enable = 1'b0;
+      o_apb_write = write;
+      o_apb_addr = addr;
+      o_apb_wdata = data;
+      @(posedge pclk);
+      o_apb_enable = 1'b1;
+      @(posedge pclk);
+      if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+        fail($sformatf("access to %h: apb_ready = %b, slverr = %b", addr, apb_ready, apb_slverr));
+      rdata = apb_rdata;
+      o_apb_sel = 1'b0;
+      o_apb_enable = 1'b0;
+      o_apb_write = 1'b0;
+    endtask
+
+    // Pclk edges from the end of a write to the first STATUS read with
+    // CONFIG_BUSY clear. Reads end on every second edge, so a second
+    // exchange is read one edge later. CTRL is written with the value it
+    // holds, which leaves the partitions' configuration as it is.
+    task xing_exchange_length(output int edges);
+      logic [31:0] ctrl;
+      logic [31:0] st;
+      apb_rd(A_CTRL, ctrl);
+      edges = XING_MAX_OFFSET + 1;
+      for (int shift = 0; shift < 2; shift++) begin
+        while (apb_busy) @(posedge pclk);
+        apb_busy = 1;
+        @(posedge pclk);
+        xing_access(1'b1, A_CTRL, ctrl, st);
+        if (shift == 1) @(posedge pclk);
+        for (int e = shift + 2; e <= XING_MAX_OFFSET + 1; e += 2) begin
+          xing_access(1'b0, A_STATUS, 32'h0, st);
+          if (st[5] === 1'b0) begin
+            if (e < edges) edges = e;
+            break;
+          end
+        end
+        apb_busy = 0;
+      end
+    endtask
+
+    // preset_n falls 3 ns after the edge offset edges past the end of the
+    // write and rises after the next edge. A reset that spans one edge is
+    // the shortest that the APB side's flops see.
+    task xing_write_reset(logic [11:0] addr, logic [31:0] data, int offset);
+      logic [31:0] rdata;
+      while (apb_busy) @(posedge pclk);
+      apb_busy = 1;
+      @(posedge pclk);
+      xing_access(1'b1, addr, data, rdata);
+      apb_last_write_ns = $realtime;
+      repeat (offset) @(posedge pclk);
+      apb_reset_assert();
+      @(posedge pclk);
+      apb_reset_release();
+      repeat (2) @(posedge pclk);
+      apb_busy = 0;
+    endtask
+
+    // cycles from the strobe until every smpN_ready has risen
+    task ready_delay(int limit, string what, output int delay);
+      bit [3:0] seen = '0;
+      delay = 0;
+      for (int k = 1; k <= limit + 8 && seen != 4'hF; k++) begin
+        tick();
+        for (int p = 0; p < 4; p++)
+          if (smp_ready[p] === 1'b1 && !seen[p]) begin
+            if (k <= 3) fail($sformatf("%s: stream %0d ready %0d cycles after the strobe", what, p, k));
+            seen[p] = 1'b1;
+            delay = k;
+          end
+      end
+      if (seen != 4'hF) delay = limit + 9;
+      if (delay > limit)
+        fail($sformatf("%s: smp_ready (%b) took %0d cycles after the strobe, more than %0d", what, seen, delay, limit));
+    endtask
+
+    // CONFIG_BUSY clears within 2 us at the nominal period, and within as
+    // many core cycles at a slower one.
+    task xing_wait_idle(real from_ns, string what, output real took_ns);
+      logic [31:0] st;
+      real limit = 2000.0 * ((period_ns > xing_nominal_ns) ? period_ns / xing_nominal_ns : 1.0);
+      do begin
+        apb_rd(A_STATUS, st);
+        took_ns = $realtime - from_ns;
+        if (took_ns > limit) begin
+          fail($sformatf("%s: STATUS.CONFIG_BUSY still set after %0.0f ns", what, took_ns));
+          return;
+        end
+      end while (st[5] !== 1'b0);
+    endtask
+
+    // configurations of the interrupted exchanges
+
+    int          xing_scale [2] = '{1, 2};
+    int          xing_shift [2] = '{2, 1};
+    logic [31:0] xing_enables [2] = '{32'hDF7B_EFD6, 32'h7BEF_B5FD};
+
+    function mts_frame xing_config_model(int k);
+      return race_model_of(xing_carrier, $sformatf("configuration %s", (k == 0) ? "a" : "b"), xing_scale[k],
+                           xing_shift[k], xing_enables[k]);
+    endfunction
+
+    function mts_frame xing_reset_model();
+      return race_model_of(xing_carrier, "the reset values", 3, 0, 32'hFFFF_FFFF);
+    endfunction
+
+    // Configuration k goes to the partitions' shadow first. The interrupted
+    // exchange then carries the same values, so a frame that starts before
+    // it arrives runs on them too.
+    task xing_prepare(int k);
+      real took;
+      set_config(xing_scale[k], xing_shift[k], xing_enables[k]);
+      xing_wait_idle(apb_last_write_ns, $sformatf("configuration %s", (k == 0) ? "a" : "b"), took);
+    endtask
+
+    // a CTRL write for one configuration, a CHAN_EN write for the other
+    task xing_start(int k, int offset);
+      if (k == 0) xing_write_reset(A_CTRL, {26'h0, 2'(xing_shift[k]), 2'b00, 2'(xing_scale[k])}, offset);
+      else xing_write_reset(A_CHAN_EN, xing_enables[k], offset);
+    endtask
+
+    task xing_expect_reset_values(string what);
+      apb_expect(A_CTRL, 32'h0000_0003, $sformatf("%s: CTRL", what));
+      apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, $sformatf("%s: CHAN_EN", what));
+      apb_expect(A_CMD, 32'h0, $sformatf("%s: CMD", what));
+    endtask
+
+    // ---------------------------------------------------------------------
+
+    // One reset point. The exchange runs at period, the frames at the
+    // nominal period. The first strobe goes out at the first core edge after
+    // the pclk edge in the reset. A write then in progress holds it, so the
+    // frame starts between the interrupted write and the next one.
+    task xing_step(real period, mts_frame config_model, mts_frame reset_model, int k, int offset, bit prepare);
+      string where = $sformatf("%0.4f ns, reset at edge %0d", period, offset);
+      string detail;
+      string ran;
+      int    delay;
+      int    took;
+      real   idle_ns;
+
+      set_period(period);
+      xing_queue($sformatf("apb_reset_xing frame at %s", where), config_model, reset_model);
+      fork
+        xing_start(k, offset);
+        begin
+          @(negedge preset_n);
+          @(posedge pclk);
+          fire_firing(xing_carrier, 0, 1, 0);
+          ready_delay(race_ready_limit, xing_carrier.name, delay);
+        end
+      join
+      fork
+        run_frame(xing_carrier, 150.0, 1, 1);
+        begin
+          xing_wait_idle(apb_release_ns, where, idle_ns);
+          set_period(xing_nominal_ns);
+          xing_expect_reset_values(where);
+        end
+      join
+      took = xing_verdict(detail);
+      ran = (took >= 0) ? detail : "a mix";
+      if (took < 0) fail($sformatf("frame strobed in the reset at %s ran on a mix: %s", where, detail));
+
+      // the first firing-0 start after CONFIG_BUSY falls
+      xing_queue($sformatf("apb_reset_xing frame after the reset at %s", where), reset_model, config_model);
+      fire_firing(xing_carrier, 0, 1, 1);
+      fork
+        run_frame(xing_carrier, 150.0, 1, 1);
+        if (prepare) xing_prepare(1 - k);
+      join
+      if (xing_verdict(detail) != 0)
+        fail($sformatf("frame after the reset at %s did not run on %s: %s", where, reset_model.name, detail));
+      note($sformatf("reset at edge %0d: smp_ready %0d cycles after the strobe, frame on %s, CONFIG_BUSY clear %0.0f ns after the release, next frame on %s",
+                     offset, delay, ran, idle_ns, detail));
+    endtask
+
+    task test_apb_reset_xing();
+      real         periods [2];
+      int          length [2];
+      mts_frame    config_model [2];
+      mts_frame    reset_model;
+      logic [31:0] strobe_errors;
+      real         took;
+      int          k = 0;
+
+      xing_nominal_ns = period_ns;
+      periods = '{period_ns, XING_SLOW_PERIOD_NS};
+      xing_carrier = random_frame("apb_reset_xing samples", 3, 0, 32'hFFFF_FFFF, 0, 0);
+      for (int i = 0; i < 2; i++) config_model[i] = xing_config_model(i);
+      reset_model = xing_reset_model();
+      for (int i = 0; i < 2; i++)
+        if (differing_channels(config_model[i], reset_model) != 32'hFFFF_FFFF)
+          fail($sformatf("reference: %s and %s give the same words on channels %s", config_model[i].name,
+                         reset_model.name, index_list(~differing_channels(config_model[i], reset_model))));
+      apb_rd(A_ERR_STROBE, strobe_errors);
+
+      // reset values in the registers and the shadow
+      while (apb_busy) @(posedge pclk);
+      apb_busy = 1;
+      apb_reset_assert();
+      @(posedge pclk);
+      apb_reset_release();
+      repeat (2) @(posedge pclk);
+      apb_busy = 0;
+      xing_wait_idle(apb_release_ns, "APB reset before the sweep", took);
+
+      // length of an exchange at each period
+      foreach (periods[i]) begin
+        set_period(periods[i]);
+        xing_exchange_length(length[i]);
+        note($sformatf("%0.4f ns: CONFIG_BUSY reads clear %0d pclk edges after the write", periods[i], length[i]));
+        if (length[i] > XING_MAX_OFFSET)
+          fail($sformatf("%0.4f ns: CONFIG_BUSY still set %0d edges after the write", periods[i], XING_MAX_OFFSET));
+      end
+      set_period(xing_nominal_ns);
+
+      // a reset at every edge from the end of the write until CONFIG_BUSY clears
+      xing_prepare(k);
+      foreach (periods[i])
+        for (int offset = 0; offset < length[i] && offset <= XING_MAX_OFFSET; offset++) begin
+          xing_step(periods[i], config_model[k], reset_model, k, offset, i == 0 || offset < length[i] - 1);
+          k = 1 - k;
+        end
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, strobe_errors, "strobes in the resets are not overruns");
+    endtask
+
+    // ---------------------------------------------------------------------
 
     task run();
       build_codes();
@@ -1814,6 +2130,7 @@ module troilite_mts_tb;
           "order":        test_order();
           "config_idle":  test_config_idle();
           "cfg_race":     test_cfg_race();
+          "apb_reset_xing": test_apb_reset_xing();
           default:        fail($sformatf("unknown test %s", tests[i]));
         endcase
       ticks(10);
@@ -1829,21 +2146,20 @@ module troilite_mts_tb;
   mts_bench bench;
 
   initial begin
-    real half;
     bench = new();
     void'($value$plusargs("test=%s", bench.test_name));
     void'($value$plusargs("seed=%d", bench.seed));
     void'($value$plusargs("period_ns=%f", bench.period_ns));
     bench.rng = new(bench.seed);
     bench.parse_tests();
-    half = bench.period_ns / 2.0;
     fork
       bench.run();
+      // a run may change period_ns between edges
       forever begin
-        #(half);
+        #(bench.period_ns / 2.0);
         cyc = cyc + 1;
         clk = 1'b1;
-        #(half);
+        #(bench.period_ns / 2.0);
         clk = 1'b0;
       end
       begin

@@ -1,6 +1,6 @@
 diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
---- a/tb/mts_ref_pkg.sv	2026-12-21 17:48:25.527781315 +0000
-+++ b/tb/mts_ref_pkg.sv	2026-12-21 17:48:25.529739867 +0000
+--- a/tb/mts_ref_pkg.sv	2026-12-22 22:04:38.887222879 +0000
++++ b/tb/mts_ref_pkg.sv	2026-12-22 22:04:38.888886409 +0000
 @@ -115,6 +115,48 @@
      return v;
    endfunction
@@ -152,20 +152,20 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-22 04:58:48.939173436 +0000
-+++ b/tb/run.sh	2026-12-22 04:58:48.943996181 +0000
+--- a/tb/run.sh	2026-12-22 22:04:38.887164129 +0000
++++ b/tb/run.sh	2026-12-22 22:04:38.888946561 +0000
 @@ -5,7 +5,7 @@
  root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
  build=${TB_BUILD:-$root/build/tb}
  period_ns=0.8888
--tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race)
-+tests=(workload random_order link_hold core_reset apb_reset strobes enables,cfg_race scales order config_idle coef coef_commit)
+-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing)
++tests=(workload random_order link_hold core_reset apb_reset,apb_reset_xing strobes enables,cfg_race scales order config_idle coef coef_commit)
  bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-22 04:58:48.939232597 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-22 04:58:48.944050753 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-22 22:04:38.887267744 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-22 22:04:38.888982088 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
@@ -173,9 +173,9 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
 +  // The coef run holds four parts.
 +  localparam real COEF_WATCHDOG_NS = 600000.0;
    localparam real RACE_WATCHDOG_NS = 500000.0;
- 
-   localparam logic [11:0] A_ID         = 12'h000;
-@@ -20,7 +22,7 @@
+   localparam real XING_WATCHDOG_NS = 2500000.0;
+   localparam int  XING_MAX_OFFSET = 30;
+@@ -30,7 +32,7 @@
    localparam logic [11:0] A_ERR_ORDER  = 12'h018;
    localparam logic [11:0] A_COEF       = 12'h400;
  
@@ -184,25 +184,24 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
    // ports
    logic             clk = 1'b0;
-@@ -142,7 +144,8 @@
- 
+@@ -153,7 +155,7 @@
      function real watchdog_ns();
        real limit = 0.0;
--      foreach (tests[i]) limit += (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
-+      foreach (tests[i])
-+        limit += (tests[i] == "coef") ? COEF_WATCHDOG_NS : (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
+       foreach (tests[i])
+-        limit += (tests[i] == "apb_reset_xing") ? XING_WATCHDOG_NS
++        limit += (tests[i] == "apb_reset_xing") ? XING_WATCHDOG_NS : (tests[i] == "coef") ? COEF_WATCHDOG_NS
+                : (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
        return limit;
      endfunction
- 
-@@ -394,6 +397,7 @@
+@@ -406,6 +408,7 @@
          return;
        end
        fr = exp_frames[0];
 +      resolve_alternative(fr);
        fr = race_follow(fr);
-       want = fr.beat(beat_index);
+       want = expected_beat(fr);
        if (bf_data !== want) begin
-@@ -589,6 +593,9 @@
+@@ -601,6 +604,9 @@
      endtask
  
      // STATUS, ERR_STROBE and ERR_ORDER may be 1 us old; -1 skips a field
@@ -212,7 +211,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      task status_expect(int aligned, int open, int pending, int frames, string what, int firing = -1, int busy = -1);
        logic [31:0] st;
        apb_rd(A_STATUS, st);
-@@ -598,7 +605,8 @@
+@@ -610,7 +616,8 @@
        if (firing >= 0 && st[3:2] !== firing[1:0]) fail($sformatf("%s: STATUS.FIRING = %0d, want %0d", what, st[3:2], firing));
        if (pending >= 0 && st[4] !== pending[0]) fail($sformatf("%s: STATUS.PENDING = %b", what, st[4]));
        if (busy >= 0 && st[5] !== busy[0]) fail($sformatf("%s: STATUS.CONFIG_BUSY = %b", what, st[5]));
@@ -222,7 +221,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function bit bytes_between(logic [31:0] low, logic [31:0] value, logic [31:0] high);
-@@ -746,7 +754,7 @@
+@@ -758,7 +765,7 @@
        real t0 = $realtime;
        do begin
          apb_rd(A_CMD, v);
@@ -231,7 +230,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            fail($sformatf("%s: CMD reads %h with %b requested", what, v, requested));
          if ($realtime - t0 > 2000.0) begin
            fail($sformatf("%s: CMD still reads %h after 2 us", what, v));
-@@ -765,6 +773,7 @@
+@@ -777,6 +784,7 @@
        fr.corr_scale = corr_scale;
        fr.readout_shift = readout_shift;
        fr.chan_en = enables;
@@ -239,7 +238,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        return fr;
      endfunction
  
-@@ -856,6 +865,7 @@
+@@ -868,6 +876,7 @@
        @(posedge preset_n);
        apb_release_ns = $realtime;
        apb_released = 1;
@@ -247,7 +246,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function void forget_core_state();
-@@ -894,6 +904,7 @@
+@@ -906,6 +915,7 @@
        real idle_start;
        logic [31:0] v;
  
@@ -255,7 +254,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        fr1 = random_frame("capacity frame", 3, 0, 32'hFFFF_FFFF, 0, 0);
        fr2 = new_frame("40 MS/s frame", 3, 0, 32'hFFFF_FFFF);
        fr2.fill_random(rng);
-@@ -964,6 +975,7 @@
+@@ -976,6 +986,7 @@
        mts_frame fr;
        int fs3;
  
@@ -263,7 +262,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(3, 1, 32'hFFFF_FFFF);
        fr = random_frame("held frame", 3, 1, 32'hFFFF_FFFF, 0, 0);
        wait_until_ns(apb_last_write_ns + 2000.0);
-@@ -1010,6 +1022,7 @@
+@@ -1022,6 +1033,7 @@
        logic [31:0] en = 32'hFFFE_7FDF;
        logic [31:0] st;
  
@@ -271,7 +270,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(2, 3, en);
        fr1 = random_frame("frame before reset", 2, 3, en, 0, 0);
        fr1.check_data = 0;
-@@ -1019,6 +1032,11 @@
+@@ -1031,6 +1043,11 @@
        fr3.check_data = 0;
        make_order_items(fr3, 0, 1, "lead", 60, 0, 3);
        fr4 = random_frame("frame after the second reset", 2, 3, en, 0, 0);
@@ -283,7 +282,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        // frame 1 with one early strobe, then a core reset in its read-out
-@@ -1062,9 +1080,9 @@
+@@ -1074,9 +1091,9 @@
            apb_expect(A_CHAN_EN, en, "CHAN_EN during core reset");
            apb_expect(A_ERR_STROBE, 32'h0000_0001, "ERR_STROBE keeps its value during core reset");
            apb_expect(A_ERR_ORDER, 32'h0001_0000, "ERR_ORDER keeps its value during core reset");
@@ -295,7 +294,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            apb_rd(A_STATUS, st);
            if (st !== 32'h0000_002F) fail($sformatf("STATUS reads %h during core reset, want 0000002f", st));
          end
-@@ -1154,9 +1172,11 @@
+@@ -1166,9 +1183,11 @@
        mts_frame fr2;
        logic [31:0] en = 32'hF7FF_EFBF;
  
@@ -307,7 +306,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        begin_frame(fr1);
-@@ -1202,13 +1222,14 @@
+@@ -1214,13 +1233,14 @@
            apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after the APB reset");
            apb_expect(A_CMD, 32'h0, "CMD after the APB reset");
            apb_expect(A_ID, ID_VALUE, "ID after the APB reset");
@@ -323,7 +322,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_strobes();
-@@ -1303,6 +1324,7 @@
+@@ -1315,6 +1335,7 @@
        cmd_wait_done("CLEAR_ERR", 2'b10);
        copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
        status_expect(1, 0, 0, 2, "FRAMES kept by CLEAR_ERR", 0, 0);
@@ -331,7 +330,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_enables();
-@@ -1514,17 +1536,18 @@
+@@ -1526,17 +1547,18 @@
        apb_expect(A_CTRL, 32'h0000_0003, "CTRL after writes elsewhere");
        apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after writes elsewhere");
        apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after a write");
@@ -355,7 +354,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        apb_expect(A_CMD, 32'h0, "CMD reserved bits");
        apb_wr(A_CTRL, 32'h0000_0003);
        busy_follow("CTRL write while idle");
-@@ -1586,11 +1609,11 @@
+@@ -1598,11 +1620,11 @@
      real      race_strobe_ns = 0.0;
      int       race_count = 0;
      real      race_phase = -1.0;
@@ -370,7 +369,76 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      function mts_frame race_follow(mts_frame fr);
        if (race_carrier == null || fr != race_carrier) return fr;
-@@ -1797,6 +1820,602 @@
+@@ -1975,40 +1997,52 @@
+       end while (st[5] !== 1'b0);
+     endtask
+ 
+-    // configurations of the interrupted exchanges
++    // sets of the interrupted exchanges
+ 
+-    int          xing_scale [2] = '{1, 2};
+-    int          xing_shift [2] = '{2, 1};
+-    logic [31:0] xing_enables [2] = '{32'hDF7B_EFD6, 32'h7BEF_B5FD};
++    coef_set_t xing_sets [2];
+ 
++    // Set k has a distinct word on every channel, never unity and never the
++    // other set's word on the same channel.
+     function mts_frame xing_config_model(int k);
+-      return race_model_of(xing_carrier, $sformatf("configuration %s", (k == 0) ? "a" : "b"), xing_scale[k],
+-                           xing_shift[k], xing_enables[k]);
++      mts_frame fr;
++      for (int i = 0; i < n_coefs; i++) begin
++        logic [31:0] w;
++        bit          taken;
++        do begin
++          w = coef_word(rng.uniform(-512, 511), rng.uniform(-512, 511));
++          taken = w == COEF_UNITY || (k == 1 && w == xing_sets[0][i]);
++          for (int j = 0; j < i; j++) if (w == xing_sets[k][j]) taken = 1;
++        end while (taken);
++        xing_sets[k][i] = w;
++      end
++      fr = xing_carrier.twin("", xing_sets[k]);
++      fr.name = $sformatf("set %s", (k == 0) ? "a" : "b");
++      fr.compute();
++      return fr;
+     endfunction
+ 
+     function mts_frame xing_reset_model();
+-      return race_model_of(xing_carrier, "the reset values", 3, 0, 32'hFFFF_FFFF);
++      coef_set_t unity = '{default: COEF_UNITY};
++      mts_frame  fr = xing_carrier.twin("", unity);
++      fr.name = "the unity set";
++      fr.compute();
++      return fr;
+     endfunction
+ 
+-    // Configuration k goes to the partitions' shadow first. The interrupted
+-    // exchange then carries the same values, so a frame that starts before
+-    // it arrives runs on them too.
++    // COEF writes start no exchange, so the shadow keeps unity from the last reset.
+     task xing_prepare(int k);
+-      real took;
+-      set_config(xing_scale[k], xing_shift[k], xing_enables[k]);
+-      xing_wait_idle(apb_last_write_ns, $sformatf("configuration %s", (k == 0) ? "a" : "b"), took);
++      coef_load(xing_sets[k]);
+     endtask
+ 
+-    // a CTRL write for one configuration, a CHAN_EN write for the other
+     task xing_start(int k, int offset);
+-      if (k == 0) xing_write_reset(A_CTRL, {26'h0, 2'(xing_shift[k]), 2'b00, 2'(xing_scale[k])}, offset);
+-      else xing_write_reset(A_CHAN_EN, xing_enables[k], offset);
++      xing_write_reset(A_CMD, 32'h0000_0004, offset);
+     endtask
+ 
+     task xing_expect_reset_values(string what);
+       apb_expect(A_CTRL, 32'h0000_0003, $sformatf("%s: CTRL", what));
+       apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, $sformatf("%s: CHAN_EN", what));
+       apb_expect(A_CMD, 32'h0, $sformatf("%s: CMD", what));
++      coef_expect_all(what);
+     endtask
+ 
+     // ---------------------------------------------------------------------
+@@ -2113,6 +2147,602 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -973,12 +1041,12 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task run();
        build_codes();
-@@ -1813,6 +2432,8 @@
+@@ -2129,6 +2759,8 @@
            "scales":       test_scales();
            "order":        test_order();
            "config_idle":  test_config_idle();
 +          "coef":         test_coef();
 +          "coef_commit":  test_coef_commit();
            "cfg_race":     test_cfg_race();
+           "apb_reset_xing": test_apb_reset_xing();
            default:        fail($sformatf("unknown test %s", tests[i]));
-         endcase
