@@ -31,6 +31,7 @@
     "files": [
       "build/final/src/rtl/mts_sync.sv",
       "build/final/src/rtl/mts_reset_sync.sv",
+      "build/final/src/rtl/mts_release_sync.sv",
       "build/final/src/rtl/mts_sram_64x256.sv",
       "build/final/src/rtl/mts_top_reset.sv",
       "build/final/src/rtl/mts_top_apb.sv",

@@ -5,6 +5,7 @@
     "build/final/src/rtl/mts_icg.sv",
     "build/final/src/rtl/mts_sync.sv",
     "build/final/src/rtl/mts_reset_sync.sv",
+    "build/final/src/rtl/mts_release_sync.sv",
     "build/final/src/rtl/mts_sram_256x128.sv",
     "build/final/src/rtl/mts_sram_64x256.sv",
     "build/final/src/rtl/mts_part_ingress.sv",

@@ -175,15 +175,15 @@ sources.VSS = [
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_write.waiting", "u_cfg_xing.cfg_ack_q", "u_cfg_xing.cfg_req_q", "u_cfg_xing.cmd_ack_q", "u_cfg_xing.cmd_req_q", "u_status_xing.ack_q", "u_status_xing.req_q"]
-reason = "four-phase request and acknowledge of the configuration, command and status handshakes, and the core side's request for a configuration after its reset"
+from = ["u_cfg_write.waiting", "u_cfg_xing.cfg_ack_q", "u_cfg_xing.cfg_req_q", "u_cfg_xing.cmd_ack_q", "u_cfg_xing.cmd_req_q", "u_status_xing.ack_q", "u_status_xing.req_q", "u_reset.u_core_pclk_reset_sync.stage_q"]
+reason = "four-phase request and acknowledge of the configuration, command and status handshakes, the core side's request for a configuration after its reset, and the release of the core reset's copy on pclk (after the sequencer's reset stage) and back on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.u_core_reset_sync.stage_q", "u_reset.u_link_reset_sync.stage_q", "u_reset.u_stream_reset_sync[*].u_sync.stage_q"]
+to = ["u_reset.u_core_reset_sync.stage_q", "u_reset.u_link_reset_sync.stage_q", "u_reset.u_stream_reset_sync[*].u_sync.stage_q", "u_reset.u_core_out_sync.stage_q"]
 modes = ["func"]
-reason = "the core reset, asserted asynchronously and released through its own synchronizer for the reset pipeline and one beside each stream and the link"
+reason = "the core reset, asserted asynchronously and released through its own synchronizer for the reset pipeline, one beside each stream and the link, and a second stage chain after the pipeline's synchronizer whose output releases the core reset's copy on pclk"
 
 [[crossing]]
 scheme = "reset"
@@ -193,28 +193,42 @@ modes = ["func"]
 reason = "the APB reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_pclk_reset_sync.stage_q"]
+modes = ["func"]
+reason = "the core reset's copy on pclk, asserted asynchronously by rst_n and released only once the core side's reset has been applied; it clears the APB side of the three handshakes between clk and pclk, which only the core reset abandons"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_out_sync.stage_q[1]"]
+to = ["u_reset.u_core_pclk_reset_sync.stage_q"]
+modes = ["func"]
+reason = "release of the core reset's copy on pclk: the pclk chain, cleared at once by rst_n, shifts in the output of a clk chain that rst_n also clears at once and that rises with the sequencer's reset stage, after the core side's reset has been applied"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_status_xing.hold_q"]
 to = ["u_status_xing.mirror"]
-reason = "status snapshot held on the core side while the request is up; the APB side copies it once the synchronized request arrives"
+reason = "status snapshot held on the core side while the request is up; the APB side copies it once the synchronized request arrives. An APB reset clears only the APB side, which copies nothing in reset. A core reset clears the APB side at once and the core side, which stays in reset until the APB side has seen the reset, so no new snapshot is taken while a copy may still be made"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_xing.cfg_hold_q"]
 to = ["u_cfg_xing.core_chan_en", "u_cfg_xing.core_corr_scale", "u_cfg_xing.core_readout_shift"]
-reason = "configuration snapshot held on the APB side while the request is up; the core side captures it once the synchronized request arrives"
+reason = "configuration snapshot loaded only with a new request and held while the request is up; the core side captures it once the synchronized request arrives. The APB reset leaves the request and the acknowledge copy as they are, so the snapshot stays held until the acknowledge. Only the core reset drops the request, and the capturing side stays in reset until the APB side has seen that reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_xing.cfg_hold_q"]
 to = ["u_cfg_write.data_q"]
-reason = "coefficient words of the configuration snapshot, held on the APB side while the request is up; the core side's writer reads them after the synchronized request arrives and acknowledges only once it has written the last one"
+reason = "coefficient words of the configuration snapshot, held on the APB side from the request until the acknowledge; the writer reads them after the synchronized request arrives, and the core side acknowledges only once the last one is written. The APB reset leaves the request and the acknowledge copy as they are. Only the core reset drops the request; the writer stays in reset until the APB side has seen that reset, writes it makes before its reset land in partitions that the same reset returns to unity, and firing starts are held until a whole set is written again"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_xing.cmd_hold_q"]
 to = ["u_cfg_xing.cmd_clear", "u_cfg_xing.cmd_realign"]
-reason = "command bits held on the APB side while the request is up; the core side takes them once the synchronized request arrives"
+reason = "command bits held on the APB side from the request until the acknowledge; the core side takes them once the synchronized request arrives. The APB reset leaves the request and the acknowledge copy as they are. Only the core reset drops the request, and the taking side stays in reset until the APB side has seen that reset"
 
 [[allow]]
 what = "unread_input"
