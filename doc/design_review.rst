@@ -424,3 +424,123 @@ be settled from those inputs, and the layout answers them.
        with the flow's extraction, and the sign-off's clock gating checks
        pass.
      - sign-off ``slack`` (clock gating checks)
+
+Review of release 1.3
+---------------------
+
+The change of release 1.3 to the final revision's crossings (:doc:`plan`,
+section Final revision, Loading) was reviewed before it was committed, from
+:doc:`plan`, :doc:`interface`, the integration notes, this table and the
+planned change with its RTL alone. The reviewers worked the cases cycle by
+cycle and ran a crossing bench of their own (the reset block, the
+configuration, command and status crossings, the writer, the sequencer, one
+retime stage and a model of a partition's coefficient sets) in the four-state
+simulator. It took three forms of the change and a fix of the third to reach
+one with no open finding. Each form was reviewed by a reviewer who had not seen
+the earlier ones. The table keeps the faults that shaped the change. The
+crossing bench is not part of the project, so the last column names it where
+no run of the project's own bench covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - First form (requests and acknowledge copies without reset, the
+       core side's acknowledge forced to 1 in reset). A short core reset
+       forces the acknowledge while no request is up. A request raised
+       within about two ``pclk`` cycles takes it as its own and is
+       withdrawn, while the core side still captures it after the reset,
+       and the APB side loads the next snapshot under the running writer:
+       torn sets for ``clk`` from 1.5 to 20 ns, and a ``CHAN_EN`` write lost
+       while ``CONFIG_BUSY`` reads 0. The same forced acknowledge in the
+       status crossing tore a status copy after an APB reset.
+     - high
+     - The form was dropped. No acknowledge is forced. Only the core reset
+       clears a handshake, and it clears both sides of it.
+     - crossing bench; ``apb_reset_xing``, ``core_reset``
+   * - First form. The loop of request, acknowledge and their copies has no
+       known start in a four-state run when ``rst_n`` is released early or
+       ``pclk`` is slow.
+     - low
+     - The requests and acknowledge copies on ``pclk`` are reset by the core
+       reset's copy on ``pclk``, which ``rst_n`` clears at once.
+     - ``check-reset-x``; crossing bench, 27 power-up runs
+   * - Second form (the APB side cleared by a plain copy of ``rst_n`` on
+       ``pclk``). A core reset shorter than about one ``pclk`` period lets
+       the core side leave its reset before that copy has acted, see the old
+       request still up and start the writer, and the APB side then drops the
+       request and loads the next snapshot under it (``clk`` 1.33 to 2 ns).
+       A ``CMD.REALIGN`` in flight ran twice and cleared a held strobe.
+     - high
+     - The core side of the crossings and the writer take their reset from
+       ``cfg_rst_n``, which releases only after the APB side's copy has been
+       seen released on ``clk``, and that copy releases only after the
+       sequencer's stage of the reset pipeline.
+     - crossing bench, 2,784 core-reset runs
+   * - Third form. The APB side's copy sampled ``seq_q``, which falls two
+       ``clk`` edges after ``rst_n``. A pulse that ends before that released
+       the copy early, and the APB side then ran while the core side was
+       still in its state from before the reset: an exchange withdrawn on
+       an old acknowledge (repaired by the exchange that ``waiting`` asks
+       for) and a ``CMD.CLEAR_ERR`` lost while ``CMD`` read 0, from ``clk``
+       at 4 ns and slower.
+     - medium
+     - The copy shifts in ``core_out_n``, the output of a second reset
+       synchronizer on ``clk`` that ``rst_n`` clears at once and that shifts
+       in the core synchronizer's output, so it rises with the sequencer's
+       stage, after the core side's reset has been applied.
+     - crossing bench, 3,036 runs with no fault after the fix (the third
+       form flagged an early release in 1,181 of them)
+   * - Third form. ``CONFIG_BUSY`` read 0 for one ``pclk`` period after a
+       glitch on ``rst_n``, and up to 15 periods at ``clk`` 100 ns, before
+       the configuration was taken.
+     - low
+     - A core reset also sets the APB side's pending exchange, on the first
+       ``pclk`` edge after ``rst_n`` falls, so ``CONFIG_BUSY`` stays 1 until
+       the exchange after the reset has ended, through a flop, with no path
+       from ``rst_n`` to ``apb_rdata``. The interface gives the first access
+       that reads 1.
+     - crossing bench
+   * - All forms. After an APB reset that meets an exchange, the first
+       accesses after the reset (a ``COEF`` write and ``CMD.COMMIT``) can join
+       the exchange that the reset asks for, so the reset values are not
+       always sent.
+     - low
+     - :doc:`interface` states it: the exchange after the reset carries the
+       registers as they stand when it starts.
+     - ``apb_reset_xing``
+   * - All forms. ``ID`` and the documents still gave release 1.2's values,
+       and the statements that each reset acts on its own domain no longer
+       held for ``rst_n``.
+     - low
+     - ``ID`` reads 0x4D545303, and :doc:`plan`, :doc:`interface` and the
+       integration notes are restated.
+     - ``config_idle`` (``ID``)
+   * - An APB reset at every phase of the configuration, command and status
+       handshakes, once or twice in one exchange, at any clock ratio.
+     - none
+     - The APB reset clears neither the request nor the acknowledge copy, and
+       the APB side loads a snapshot only with both low, so an exchange in
+       flight finishes under the four-phase rule and the next follows it.
+     - ``apb_reset_xing`` (every ``pclk`` edge, ``clk`` 0.8888 and 4.0 ns)
+   * - Writes that the writer makes after ``rst_n`` falls and before its own
+       reset.
+     - none
+     - A write that leaves the writer at the first ``clk`` edge reaches the
+       shadow at the third, and the partition's reset sets unity from the
+       fourth; the retime stage drops a write of the second edge. Firing
+       starts wait for ``waiting``, which falls only after a whole set has
+       been written after the reset.
+     - ``core_reset``; crossing bench
+   * - The longer reset of the writer and the crossings' core side.
+     - none
+     - The sequencer leaves reset at edge 4 as before, ``waiting`` holds a
+       strobe from edge 5 as pending, and the writer's window is closed, so
+       the root gates close after the reset pipeline as in release 1.2. The
+       exchange after a core reset ended within 100 ns of ``rst_n`` at the
+       nominal clocks, against the 2 us allowed.
+     - ``core_reset``, ``strobes``

@@ -17,10 +17,11 @@ sequencer holds a firing start while the core side writes a configuration, so
 a frame never runs on part of a new one. Release 1.1's top is an ECO on
 release 1.0's layout, with the same outline, pins, placement and clock tree.
 ``ID`` reads the same in both releases. The final revision (``ID`` reads
-0x4D545302) adds a gain and phase correction for each channel, loaded through
-``COEF``, and is delivered as release 1.2, whose partition forms the
-correction on fewer cells than release 1.0's with the same behaviour at every
-port. ``ID`` reads the same in both. Both revisions
+0x4D545303) adds a gain and phase correction for each channel, loaded through
+``COEF``, and is delivered as release 1.3. Its partition forms the correction
+on fewer cells than release 1.0's (release 1.2), and its top keeps a
+configuration exchange in flight whole through an APB reset at any ratio of
+the clocks (release 1.3). Releases 1.0 to 1.2 read 0x4D545302. Both revisions
 have the same ports, outline, pin positions, macro placement and power grid, so
 the SoC floorplan is the same for either. Figures below belong to the base
 revision unless they are marked otherwise.
@@ -215,7 +216,10 @@ Resets and start-up
 -------------------
 
 Both resets are active low, asserted asynchronously and released through
-synchronizers inside the block. Each acts on its own domain.
+synchronizers inside the block. Each acts on its own domain, except that in the
+final revision ``rst_n`` also clears the APB side of the handshakes between the
+domains and holds ``STATUS.CONFIG_BUSY`` at 1 until the exchange after the
+reset has ended.
 
 ==============  ===============================================================
 reset alone     effect
@@ -232,7 +236,9 @@ reset alone     effect
                 0xFFFFFFFF, and in the final revision every ``COEF`` word at
                 unity). A firing in progress goes on with the configuration it
                 had. After release the APB side sends the whole configuration,
-                which applies from the next firing-0 start.
+                which applies from the next firing-0 start. In the final
+                revision an exchange in flight at the reset first ends with
+                the set it carries.
 ==============  ===============================================================
 
 No minimum width is specified for either reset. Most flops have a
@@ -289,7 +295,7 @@ register                        offset  reset         use
 ``CMD.COMMIT``                  0x00C   0             bit 2, write 1 to send every ``COEF`` word,
                                                       reads as ``STATUS.CONFIG_BUSY``
 ``STATUS.CONFIG_BUSY``          0x010   0             bit 5, 1 until the core side has taken the set
-``ID``                          0x000   0x4D545302    revision 2
+``ID``                          0x000   0x4D545303    revision 3 (2 in releases 1.0 to 1.2)
 ==============================  ======  ============  ==============================================
 
 For example, channel 5 of stream 2 is word 21 at 0x454. A 45 degree turn at
@@ -409,6 +415,3 @@ Known weaknesses
   revision and 2.21% in the final.
 - Software cannot tell release 1.0 of the base revision from release 1.1,
   because ``ID`` reads the same in both.
-- In the final revision, after an APB reset during an exchange, the set that
-  the core side writes stays whole by a timing margin of about 5 ns, not by
-  the handshake.

@@ -160,7 +160,8 @@ and such a read returns zero.
 =======  ==============  ====  ============  ==================================================
 offset   name            type  reset         fields
 =======  ==============  ====  ============  ==================================================
-0x000    ``ID``          RO    0x4D545301    [31:8] 0x4D5453, [7:0] revision (1 base, 2 final)
+0x000    ``ID``          RO    0x4D545301    [31:8] 0x4D5453, [7:0] revision (1 base; final
+                                             revision below)
 0x004    ``CTRL``        RW    0x00000003    [1:0] ``CORR_SCALE``, [5:4] ``READOUT_SHIFT``
 0x008    ``CHAN_EN``     RW    0xFFFFFFFF    bit 8p + c enables channel c of ``u_partp``
 0x00C    ``CMD``         W     0x00000000    [0] ``REALIGN``, [1] ``CLEAR_ERR``; write 1 to
@@ -288,7 +289,8 @@ registers is below, and everything else above holds for it too.
 =======  ==============  ====  ============  ==================================================
 offset   name            type  reset         fields
 =======  ==============  ====  ============  ==================================================
-0x000    ``ID``          RO    0x4D545302    revision 2
+0x000    ``ID``          RO    0x4D545303    revision 3 from release 1.3 (2 in releases
+                                             1.0 to 1.2)
 0x00C    ``CMD``         W     0x00000000    [2] ``COMMIT``: write 1 to send the configuration
                                              with every ``COEF`` word; reads as
                                              ``STATUS.CONFIG_BUSY``, so 1 after either
@@ -353,6 +355,23 @@ APB reset alone                                   ``COEF`` returns to unity, whi
                                                   that follows the reset ends (``CONFIG_BUSY``
                                                   falls); an earlier firing goes on with the set
                                                   it had
+APB reset while an exchange is in flight          the exchange in flight ends with the whole set
+                                                  it carries, at any ratio of the clocks; the
+                                                  exchange after the reset starts once it has
+                                                  ended and carries ``CTRL``, ``CHAN_EN`` and
+                                                  ``COEF`` as they stand then, which are the
+                                                  reset values unless software has written
+                                                  them since
+command in flight when ``rst_n`` falls            dropped; the core reset sets ``ALIGNED``,
+                                                  makes the next strobe firing 0 and clears the
+                                                  counters, as the commands would. A ``CMD``
+                                                  write while ``rst_n`` is low is sent once the
+                                                  core side is out of reset
+``rst_n`` falls                                   an access that ends at the second ``pclk`` edge
+                                                  after the fall or later reads
+                                                  ``STATUS.CONFIG_BUSY`` as 1 until the exchange
+                                                  that the core side asks for after the reset
+                                                  has ended
 ``COEF`` write that ends in the ``pclk`` cycle    the exchange carries the old or the new word
 in which an exchange loads its snapshot           (order is free)
 strobe while the core side writes a               the firing starts when the write ends;
