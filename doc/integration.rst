@@ -113,9 +113,9 @@ together       3%                                           2.16%
 
 The measured figures are those of the base revision's sign-off runs on the
 layouts of the clean rebuild of commit e0e0db9, at the sustained window of
-the workload run. The final revision's, in release 1.2 on the layouts of the
-clean rebuild of commit 6557641, are 1.99% at the top and 0.27% in the
-partition, 2.25% together.
+the workload run. The final revision's, in release 1.3 on the layouts of the
+clean rebuild of commit 86cb5fc, are 1.99% at the top and 0.27% in the
+partition, 2.25% together, as in release 1.2.
 
 Clocks
 ------
@@ -135,7 +135,7 @@ the middle of its north edge, and each partition's tree hangs below its own root
 clock gate. Skew over every register and SRAM clock pin of both levels is held
 within 100 ps (76.8 ps at SS in the base revision's release 1.1, on the
 layouts of the clean rebuild of commit cd4d8a6, as in release 1.0, and
-84.5 ps in the final revision's release 1.2, on those of commit 6557641).
+76.0 ps in the final revision's release 1.3, on those of commit 86cb5fc).
 
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
@@ -155,8 +155,9 @@ typical   TT, 0.70 V, 25 C     335.9 ps        403.2 ps        40.7 ps         4
 fast      FF, 0.77 V, 0 C      275.8 ps        330.6 ps        33.1 ps         38.0 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
-The final revision's hand-off views of release 1.2, from the clean rebuild of
-commit 6557641, give the figures below. Its ``pclk`` tree is deeper, because the 32
+The final revision's hand-off views of release 1.3, from the clean rebuild of
+commit 86cb5fc, give the figures below (the partition's layout is release
+1.2's unchanged). Its ``pclk`` tree is deeper, because the 32
 ``COEF`` words and the larger configuration snapshot put 1,445 flops on
 ``pclk`` (165 in the base).
 
@@ -338,7 +339,7 @@ chains          ports                             clock     flops, base         
 4N to 4N + 3    ``scan_in[4N + i]`` to            ``clk``   1,056, 1,056, 1,056,  1,145, 1,146, 1,145,
 (N = 0 to 3)    ``scan_out[4N + i]``, through               1,057                 1,146
                 ``u_partN``
-16, 17, 18      ``scan_in[16]`` to                ``clk``   2,489, 2,490, 2,490   2,507, 2,508, 2,508
+16, 17, 18      ``scan_in[16]`` to                ``clk``   2,489, 2,490, 2,490   2,506, 2,506, 2,506
                 ``scan_in[18]``, the top's own
 19              ``scan_in[19]``, the top's own    ``pclk``  165                   1,445
 ==============  ================================  ========  ====================  ====================

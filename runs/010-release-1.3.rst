@@ -202,24 +202,40 @@ no utilization (the check reads the placed partition), and it would trade
 Figures
 -------
 
-The final partition's RTL and flow are unchanged, so its layout is release
-1.2's. The final top was laid out again on the frozen floorplan, in a copy
-of release 1.2's clean rebuild with the release 1.3 RTL, and checked there
-with the sign-off command's crossing, structure, slack and electrical checks
-(all passed):
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 86cb5fc rebuilt
+both revisions and gave SIGNOFF PASS on all four configurations in 2 hours
+19 minutes, with every own check passing. The routed DEFs of the base
+partition, the base top (release 1.1's ECO) and the final partition are byte
+for byte those of release 1.2's clean rebuild (6557641), and so are their
+sign-off figures. The final top was laid out again on the frozen floorplan:
 
 ===============================  ===============  ===============
-figure                           release 1.2      release 1.3,
-                                                  trial
+figure                           release 1.2      release 1.3
 ===============================  ===============  ===============
-top, setup at SS, sign-off       +38.4 ps         +40.3 ps
-top, hold at FF, sign-off        +11.9 ps         +6.9 ps
-top, flow's final setup / hold   +15.7 / +12.5    +20.6 / +6.7
-top, cells and cell area         25,177,          24,882,
+setup at SS, sign-off            +38.4 ps         +40.3 ps
+hold at FF, sign-off             +11.9 ps         +6.9 ps
+flat setup / hold                +32.8 / +12.5    +34.5 / +6.6
+skew across the hierarchy, SS    84.5 ps          76.0 ps
+synthesized cells                20,704           20,691
+cells and cell area, routed      25,177,          24,882,
                                  4,859.3 um2      4,861.0 um2
+hold buffers                     452              147
+static IR drop, top              1.99%            1.99%
+SLVT, all levels                 10.17%           10.47%
+idle power                       10.30%           10.37%
+mutants, all / control           90 / 85%         93.3 / 85%
+coverage, lines / branches       99.6 / 99.1%     99.6 / 99.2%
+scan chains 16 to 18, 19         2,507 to 2,508,  2,506 each,
+                                 1,445            1,445
 ===============================  ===============  ===============
 
 The top's hold repair aims at 6 ps (``HOLD_SLACK_MARGIN``), so +6.9 ps is the
-margin the flow was set to keep; release 1.2's +11.9 ps was more than it
-asked for. The recorded figures of both levels come from the clean rebuild
-of the release, which the README gives.
+margin the flow was set to keep; release 1.2's +11.9 ps came with 305 more
+hold buffers than this layout needed. The partition keeps 551 hold buffers,
+as traced above. The final partition's utilization stays 55.72%, and the
+frozen-floorplan check passes at both levels. The top's surviving mutants
+are ``datapath_gate_q`` stuck at 1, ``spare_valid_q`` stuck at 0 and ``pop``
+stuck at 1 in the collection queue, the status ``ack_sync`` stuck at 1, as
+before, and the status mirror's ``capture`` stuck at 1, new with the settle
+counter gone (README, Known weaknesses). The flow's own final report of the
+top read +20.6 ps of setup and +6.7 ps of hold.

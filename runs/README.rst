@@ -44,6 +44,10 @@ ecf8d46     mts_part_final  sign-off      +32.1    0          +14.2      0      
 6557641     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
 6557641     troilite_mts_f  clean build   +38.4    0          +11.9      0         0      25,177, 4,859 um2
 86cb5fc     troilite_mts_f  routed trial  +40.3    0          +6.9       0         -      24,882, 4,861 um2
+86cb5fc     mts_part        clean build   +32.6    0          +11.5      0         0      14,215, 2,640 um2
+86cb5fc     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
+86cb5fc     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
+86cb5fc     troilite_mts_f  clean build   +40.3    0          +6.9       0         0      24,882, 4,861 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The first trial placement ran before the SRAM keep-out went from 2 to 4 um
@@ -82,10 +86,11 @@ Records:
   trace of the final partition's hold buffers, and the figures of release
   1.3
 
-``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6
-and 6557641 are the sign-off runs of ``make signoff`` in a clean clone of that
+``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6,
+6557641 and 86cb5fc are the sign-off runs of ``make signoff`` in a clean clone of that
 commit, recorded with ``--record``; ``runs/signoff.csv`` holds the figures of
-6557641. In the rebuild of cd4d8a6 both final configurations gave the figures
+86cb5fc, where every configuration but ``troilite_mts_final`` gave the
+figures of its 6557641 row. In the rebuild of cd4d8a6 both final configurations gave the figures
 of their e0e0db9 rows, and in that of 6557641 both base configurations gave
 the figures of their cd4d8a6 rows. The trial row of 86cb5fc is the routed
 top of release 1.3 in a copy of 6557641's rebuild, with the sign-off

@@ -58,18 +58,18 @@ troilite_mts_final,bench_idle_end_ns,46218.2
 troilite_mts_final,bench_idle_start_ns,44017.8
 troilite_mts_final,bench_sustained_end_ns,44000
 troilite_mts_final,bench_sustained_start_ns,17780
-troilite_mts_final,cell_area_um2,4859.28
-troilite_mts_final,cells_over_base,1.15362
-troilite_mts_final,cells_over_plan,1.72533
+troilite_mts_final,cell_area_um2,4860.96
+troilite_mts_final,cells_over_base,1.15289
+troilite_mts_final,cells_over_plan,1.72425
 troilite_mts_final,core_area_um2,133105
 troilite_mts_final,die_area_um2,136832
-troilite_mts_final,excepted_endpoints,904
+troilite_mts_final,excepted_endpoints,928
 troilite_mts_final,exceptions,10
-troilite_mts_final,hold_slack_ns,0.011947
+troilite_mts_final,hold_slack_ns,0.006949
 troilite_mts_final,max_delays_ns,0.8888
 troilite_mts_final,period_ns,0.8888
-troilite_mts_final,power_mw,231.564
-troilite_mts_final,setup_slack_ns,0.038398
-troilite_mts_final,synth_cells,20704
-troilite_mts_final,timed_endpoints,39186
-troilite_mts_final,wire_length_um,450612
+troilite_mts_final,power_mw,231.583
+troilite_mts_final,setup_slack_ns,0.04026
+troilite_mts_final,synth_cells,20691
+troilite_mts_final,timed_endpoints,39182
+troilite_mts_final,wire_length_um,455519
