@@ -5,6 +5,7 @@
 #   make checks        every check whose inputs exist, and a list of those left out
 #   make checks-test   each check on damaged inputs, which it must fail
 #   make final/check-frozen   the final revision on the base's floorplan
+#   make final/check-xing     the final revision's crossings through short core resets
 #
 # Each check prints FIGURE lines and ends with PASS or FAIL. A check that cannot run (a
 # missing file, a tool that fails) ends with FAIL too and exits with 2. Results go to
@@ -27,7 +28,7 @@ endef
 
 .PHONY: checks checks-part checks-top checks-test check-scan check-idle-power check-frozen \
         check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part \
-        check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
+        check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing check-xing
 
 # Partition
 check-scan-part: $(PART_FINAL)/mts_part.def
@@ -49,6 +50,20 @@ check-utilization-part: $(PART_REPORTS)/floorplan_check.txt
 # RTL
 check-reset-x:
 	$(call check_run,reset_x,bash scripts/check_reset_x.sh $(MTS_SOURCES)rtl $(CHECKS_BUILD)/reset_x)
+
+# The final revision's crossings through short core resets. The sweep reads the sources
+# alone, so final/check-xing does without the base's floorplan that final/% builds first.
+check-xing:
+ifeq ($(REVISION),base)
+	@echo "cannot run: check-xing is for the final revision (make final/check-xing)"; echo FAIL; exit 2
+else
+	$(call check_run,xing,bash scripts/check_xing.sh $(MTS_SOURCES)rtl $(CHECKS_BUILD)/xing)
+endif
+
+ifeq ($(REVISION),base)
+final/check-xing: $(FINAL_SRC)/patched
+	$(MAKE) --no-print-directory REVISION=final check-xing
+endif
 
 # Top: these need the routed top and fail until it exists
 check-scan-top:
@@ -81,6 +96,9 @@ check-scan: check-scan-part check-scan-top
 check-idle-power: check-idle-power-part check-idle-power-top
 
 checks-part: check-reset-x check-utilization-part check-slvt-part check-scan-part check-idle-power-part
+ifneq ($(REVISION),base)
+checks-part: check-xing
+endif
 
 checks-top: check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top
 
@@ -96,6 +114,7 @@ endif
 # Each check on damaged inputs
 checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def $(if $(filter base,$(REVISION)),frozen-base)
 	bash scripts/test_check_reset_x.sh
+	bash scripts/test_check_xing.sh
 	bash scripts/test_check_utilization.sh $(PART_BUILD)/placed.def
 	bash scripts/test_check_slvt.sh $(PART_FINAL)/mts_part.def
 	bash scripts/test_check_scan_shift.sh $(PART_RESULTS)/6_final.v
