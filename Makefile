@@ -5,6 +5,7 @@
 #   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
 #   make signoff (both revisions, every level from the sources through sign-off), handoff, views-top
+#   make extract-part extract-top signoff-views-part signoff-timing-part signoff-timing-top flat-record
 #   make area-part area-top (area by unit and by cause, for the record)
 #   make final/TARGET (any target above, for the final revision)
 #
@@ -67,6 +68,53 @@ define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3)" \
 	    $(IMAGE_EXE) -exit -no_init flow/common/picture.tcl > $(2:.png=.log) 2>&1
+endef
+
+OPENROAD ?= /usr/local/bin/openroad
+
+# Parasitics of a routed level as the sign-off extracts them: $(1) DEF, $(2) LEFs beside the
+# technology's, $(3) SPEF, $(4) log. The router's own extraction reads about 14% more
+# capacitance than the sign-off's (tools/README.rst), so views, the final reports in sign-off
+# terms and the hand-off take these.
+define extract
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(2)" EXTRACT_SPEF=$(3).new \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/extract.tcl > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+	mv $(3).new $(3)
+endef
+
+# The kit's sequential Liberty without the condition on the clock gates' falling arc from
+# CLK to GCLK. With SE held at 1, as scan shift holds it, the timer passes no edge through a
+# gate whose arc carries that condition, and the registers behind it go untimed; the
+# sign-off times them. The reports in the sign-off's modes read this copy.
+TIMING_LIBS := $(BASE_BUILD)/liberty
+SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(TIMING_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(TIMING_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*/$$1/g' $< > $@.new
+	@test $$(grep -c 'timing_type : combinational_fall;' $@.new) -gt 0
+	mv $@.new $@
+
+# Timing of a routed level in the sign-off's modes at each corner, read as the sign-off reads
+# it: $(1) DEF, $(2) LEFs beside the technology's, $(3) Liberty of the macros and blocks
+# (%CORNER% stands for slow, typical or fast), $(4) SPEF, $(5) constraints, $(6) reports folder. The router's own report picks the ports'
+# reference register by another procedure, which moved a port's hold slack by 11 ps.
+define signoff_timing
+	@mkdir -p $(6)/signoff_timing
+	for mode in func shift; do for corner in slow typical fast; do \
+	    REPORT_DEF=$(strip $(1)) REPORT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(strip $(2))" \
+	        REPORT_LIBS="$(strip $(3))" REPORT_SPEF=$(strip $(4)) REPORT_SDC=$(strip $(5)) \
+	        REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	        REPORT_OUT=$(6)/signoff_timing/$${mode}_$${corner}.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	        REPORT_SEQ_DIR=$(TIMING_LIBS) \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/signoff_timing.tcl \
+	        > $(6)/signoff_timing/$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(6)/signoff_timing/$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	cat $(6)/signoff_timing/{func,shift}_{slow,typical,fast}.txt > $(6)/signoff_timing.txt
+	@cat $(6)/signoff_timing.txt
 endef
 
 # The platform's list, and flops without a scan twin, latches and asynchronous flops
@@ -310,6 +358,51 @@ $(PART_VIEWS)/mts_part.lef: $(PART_STAMPS)/views
 	    $(call part_run,flow/common/views.tcl,views_$$corner, \
 	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D)); \
 	done
+
+# The routed partition in the sign-off's extraction: its parasitics, the timing views that
+# the top's sign-off, flat timing and the hand-off read, and the final report in the
+# sign-off's modes. The top's layout keeps the views above, written from the router's
+# extraction, so that its released layouts rebuild as they were.
+PART_SIGNOFF_VIEWS := $(PART_BUILD)/signoff_views
+
+.PHONY: extract-part signoff-views-part signoff-timing-part
+extract-part: $(PART_FINAL)/mts_part.spef
+signoff-views-part: $(PART_SIGNOFF_VIEWS)/mts_part.lef
+signoff-timing-part: $(PART_REPORTS)/signoff_timing.txt
+
+$(PART_STAMPS)/extract: FORCE $(PART_FINAL)/mts_part.def
+	$(call stamp,$(PART_FINAL)/mts_part.def flow/common/extract.tcl,$(OPENROAD))
+
+$(PART_FINAL)/mts_part.spef: $(PART_STAMPS)/extract
+	$(call extract,$(PART_FINAL)/mts_part.def,$(CELL_LEFS) $(PART_MACRO_LEF),$@,$(PART_BUILD)/extract.log)
+
+# Each view's input pins take their hold checks from a second view written with the input
+# ports' inner nets ideal (flow/common/view_hold.py).
+$(PART_STAMPS)/signoff_views: FORCE $(PART_FINAL)/mts_part.spef
+	$(call stamp,$(PART_RESULTS)/6_final.odb $(PART_FINAL)/mts_part.spef $(PART_SETUP) flow/common/views.tcl \
+	    flow/common/view_hold.py,)
+
+$(PART_SIGNOFF_VIEWS)/mts_part.lef: $(PART_STAMPS)/signoff_views
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/whole $(@D)/hold
+	python3 flow/common/view_hold.py spef $(PART_FINAL)/mts_part.spef $(@D)/hold/mts_part.spef
+	for corner in typical fast slow; do \
+	    $(call part_run,flow/common/views.tcl,signoff_views_$$corner, \
+	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D)/whole VIEW_SPEF=$(PART_FINAL)/mts_part.spef); \
+	    $(call part_run,flow/common/views.tcl,signoff_views_hold_$$corner, \
+	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D)/hold VIEW_SPEF=$(@D)/hold/mts_part.spef); \
+	    python3 flow/common/view_hold.py merge $(@D)/whole/mts_part_$$corner.lib $(@D)/hold/mts_part_$$corner.lib \
+	        $(@D)/mts_part_$$corner.lib || exit 1; \
+	done
+	mv $(@D)/whole/mts_part.lef $(@D)/mts_part.lef
+
+$(PART_STAMPS)/signoff_timing: FORCE $(PART_FINAL)/mts_part.spef
+	$(call stamp,$(PART_FINAL)/mts_part.def $(PART_FINAL)/mts_part.spef constraints/mts_part.sdc \
+	    constraints/mts_part_budgets.sdc flow/common/signoff_timing.tcl,$(OPENROAD))
+
+$(PART_REPORTS)/signoff_timing.txt: $(PART_STAMPS)/signoff_timing $(SEQ_LIBS)
+	$(call signoff_timing,$(PART_FINAL)/mts_part.def,$(CELL_LEFS) $(PART_MACRO_LEF), \
+	    $(ASAP7_NLDM)/fakeram_256x128.lib,$(PART_FINAL)/mts_part.spef,constraints/mts_part.sdc,$(PART_REPORTS))
 
 # troilite_mts
 TOP_BUILD := $(BUILD)/troilite_mts
@@ -593,6 +686,35 @@ TOP_SIGNED_FINAL := $(TOP_FINAL)
 top_signed_run = $(call top_run,$(1),$(2),$(3))
 endif
 
+# The signed top in the sign-off's extraction, timed with the partition's views of the same
+# extraction: parasitics and the final report in the sign-off's modes
+ifeq ($(REVISION),base)
+TOP_SIGNED_REPORTS := $(ECO_REPORTS)
+TOP_SIGNED_BUILD := $(ECO_BUILD)
+else
+TOP_SIGNED_REPORTS := $(TOP_REPORTS)
+TOP_SIGNED_BUILD := $(TOP_BUILD)
+endif
+
+.PHONY: extract-top signoff-timing-top
+extract-top: $(TOP_SIGNED_FINAL)/troilite_mts.spef
+signoff-timing-top: $(TOP_SIGNED_REPORTS)/signoff_timing.txt
+
+$(TOP_STAMPS)/extract: FORCE $(TOP_SIGNED_FINAL)/troilite_mts.def
+	$(call stamp,$(TOP_SIGNED_FINAL)/troilite_mts.def $(PART_VIEWS)/mts_part.lef flow/common/extract.tcl,$(OPENROAD))
+
+$(TOP_SIGNED_FINAL)/troilite_mts.spef: $(TOP_STAMPS)/extract
+	$(call extract,$(TOP_SIGNED_FINAL)/troilite_mts.def,$(CELL_LEFS) $(TOP_MACRO_LEFS),$@,$(TOP_SIGNED_BUILD)/extract.log)
+
+$(TOP_STAMPS)/signoff_timing: FORCE $(TOP_SIGNED_FINAL)/troilite_mts.spef $(PART_SIGNOFF_VIEWS)/mts_part.lef
+	$(call stamp,$(TOP_SIGNED_FINAL)/troilite_mts.def $(TOP_SIGNED_FINAL)/troilite_mts.spef constraints/troilite_mts.sdc \
+	    $(PART_SIGNOFF_VIEWS)/mts_part_slow.lib $(PART_SIGNOFF_VIEWS)/mts_part_fast.lib flow/common/signoff_timing.tcl,$(OPENROAD))
+
+$(TOP_SIGNED_REPORTS)/signoff_timing.txt: $(TOP_STAMPS)/signoff_timing $(SEQ_LIBS)
+	$(call signoff_timing,$(TOP_SIGNED_FINAL)/troilite_mts.def,$(CELL_LEFS) $(TOP_MACRO_LEFS), \
+	    $(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_SIGNOFF_VIEWS)/mts_part_%CORNER%.lib, \
+	    $(TOP_SIGNED_FINAL)/troilite_mts.spef,constraints/troilite_mts.sdc,$(TOP_SIGNED_REPORTS))
+
 # The base's floorplan, which the final revision keeps: outline, rows, pins, macros, taps and
 # grid, read from the database after pin placement
 ifeq ($(REVISION),base)
@@ -700,12 +822,14 @@ signoff-revision:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-timing-part signoff-timing-top || status=1; \
 	$(MAKE) --no-print-directory checks-part checks-top || status=1; \
+	$(MAKE) --no-print-directory flat-record || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-part: final-part views-part
 	signoff run signoff/mts_part$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-top: $(TOP_SIGNED_FINAL)/troilite_mts.def $(TOP_SIGNED_SYNTH)
+signoff-top: $(TOP_SIGNED_FINAL)/troilite_mts.def $(TOP_SIGNED_SYNTH) $(PART_SIGNOFF_VIEWS)/mts_part.lef
 	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -27,7 +27,10 @@ set ::clock_tree_built [expr {$routed || [string match 4_* $::env(VIEW_STAGE)]}]
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
+# VIEW_SPEF gives the parasitics that the sign-off extracts, in place of the router's own.
+if {$routed && [info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $out/$::env(DESIGN_NAME)_$corner.spef
