@@ -49,23 +49,56 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Partition ports
 # Every port but seq_clk_en has a register on both sides, so each side gets half the period.
 # The scan ports take the same budget: scan_en is held by case analysis in func and shift,
-# and the chains' ends are registers like the rest.
+# and the chains' ends are registers like the rest. seq_clk_en goes straight to the root
+# gate, from a top flop that is balanced with this partition's registers. It gets the cycle
+# from that flop less 150 ps for its clock to output and the wire to the pin, and, once the
+# tree is built, less the tree latency.
 set outside [at_mean_arrival clk]
 set half [expr {$period / 2.0}]
-set registered {}
-foreach port [all_inputs] {
-    if {[get_name $port] ni {clk seq_clk_en}} {
-        lappend registered $port
+
+# Budgets measured on the routed tops
+# Both revisions' partition layouts were built against the budgets above, and the flow's
+# own mode keeps them. The sign-off modes take, where the routed tops present less, what
+# they present at each corner role (mts_part_budgets.sdc).
+set measured {}
+if {$mode ne "flow"} {
+    source [file join [file dirname [info script]] mts_part_budgets.sdc]
+}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+} else {
+    set role ""
+}
+set delays {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {$name eq "clk"} {
+        continue
+    }
+    set group [regsub {\[\d+\]$} $name {}]
+    foreach side {max min} {
+        if {$side eq "min"} {
+            set delay 0
+        } elseif {$name eq "seq_clk_en"} {
+            set delay 150
+        } else {
+            set delay $half
+        }
+        foreach {line_mode line_role line_group line_side value} $measured {
+            if {$line_mode eq $mode && $line_role eq $role && $line_group eq $group && $line_side eq $side} {
+                set delay $value
+            }
+        }
+        dict lappend delays [list [get_property $port direction] $side $delay] $port
     }
 }
-set_input_delay {*}$outside -max $half $registered
-set_input_delay {*}$outside -min 0 $registered
-set_output_delay {*}$outside -max $half [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
-
-# Root gate enable
-# seq_clk_en goes straight to the root gate, from a top flop that is balanced with this
-# partition's registers. It gets the cycle from that flop less 150 ps for its clock to
-# output and the wire to the pin, and, once the tree is built, less the tree latency.
-set_input_delay {*}$outside -max 150 [get_ports seq_clk_en]
-set_input_delay {*}$outside -min 0 [get_ports seq_clk_en]
+dict for {key ports} $delays {
+    lassign $key direction side delay
+    if {$direction eq "input"} {
+        set_input_delay {*}$outside -$side $delay $ports
+    } else {
+        set_output_delay {*}$outside -$side $delay $ports
+    }
+}

@@ -77,10 +77,10 @@ set apb_budget 4000.0
 
 # Inputs in the flow's own mode
 # Flat timing takes the ports' reference from the mean clock arrival over every register of
-# the hierarchy, which lies up to about 20 ps from the mean over the top's own registers:
-# earlier at FF and later at SS. The flow times the inputs against a reference moved 20 ps
-# each way, so that they meet setup and hold in both analyses. The sign-off modes keep the
-# budgets as they are.
+# the hierarchy, which lies up to about 20 ps from the mean over the top's own registers
+# (earlier at both corners in both revisions). The flow times the inputs against a
+# reference moved 20 ps each way, so that they meet setup and hold in both analyses. The
+# sign-off modes keep the budgets as they are.
 set input_pad [expr {$mode eq "flow" ? 20.0 : 0.0}]
 
 # Sample streams and firing strobe on clk
