@@ -15,10 +15,10 @@ CHECKS_BUILD := $(BUILD)/checks
 TOP_FINAL_DEF := $(TOP_SIGNED_FINAL)/troilite_mts.def
 PART_LEF := $(PART_VIEWS)/mts_part.lef
 
-# Parasitics for flat timing, one file a corner: CORNER=FILE, and the top netlist
-FLAT_TOP_NETLIST ?= $(TOP_SIGNED_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= slow=$(TOP_SIGNED_RESULTS)/6_final.spef fast=$(TOP_SIGNED_RESULTS)/6_final.spef
-FLAT_PART_SPEF ?= slow=$(PART_RESULTS)/6_final.spef fast=$(PART_RESULTS)/6_final.spef
+# Flat timing reads each level's netlist and parasitics as the sign-off command signed them
+# (build/signoff/LEVEL/layout and parasitics). FLAT_ARGS can name others, such as the
+# router's extraction: --top-spef slow=FILE --part-spef slow=FILE.
+FLAT_ARGS ?=
 
 # A check: $(1) name of its record in build/checks, $(2) command
 define check_run
@@ -80,8 +80,19 @@ check-channels:
 	$(call check_run,channels,python3 scripts/check_channels.py $(TOP_FINAL_DEF) $(PART_LEF))
 
 check-flat-timing:
-	$(call check_run,flat_timing,python3 scripts/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
-	    $(addprefix --top-spef ,$(FLAT_TOP_SPEF)) $(addprefix --part-spef ,$(FLAT_PART_SPEF)))
+	$(call check_run,flat_timing,python3 scripts/check_flat_timing.py --signoff $(BASE_BUILD)/signoff \
+	    --suffix '$(SIGNOFF_NAME)' $(FLAT_ARGS))
+
+# Flat timing against each level's own sign-off set-up, path by path, with the partition's
+# port budgets against the routed top and clk at each partition: figures for the run record,
+# without a verdict. They read what the sign-off command signed.
+.PHONY: flat-record
+flat-record: $(SEQ_LIBS) $(PART_SIGNOFF_VIEWS)/mts_part.lef
+	python3 scripts/flat_paths.py --revision $(REVISION) --signoff $(BASE_BUILD)/signoff \
+	    --views $(PART_SIGNOFF_VIEWS) --out $(CHECKS_BUILD)/flat_record
+	for table in paths parts budgets clocks; do \
+	    python3 scripts/flat_tables.py $$table $(CHECKS_BUILD)/flat_record > $(CHECKS_BUILD)/flat_record/$$table.rst || exit 1; \
+	done
 
 # A later revision on the base's floorplan: outline, rows, pins, macros, taps and grid
 check-frozen: $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF)

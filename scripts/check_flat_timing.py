@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Flat timing and clock skew of troilite_mts across the hierarchy, in OpenSTA.
 
-usage: check_flat_timing.py [--top-netlist FILE] [--part-netlist FILE]
+usage: check_flat_timing.py [--signoff DIR] [--top-netlist FILE] [--part-netlist FILE]
                             [--top-spef CORNER=FILE ...] [--part-spef CORNER=FILE ...]
                             [--no-top-parasitics] [--corner CORNER ...] [--build DIR]
                             [--extra-sdc FILE]
+
+Netlists and parasitics default to what the sign-off command signed: LEVEL/layout/final.v
+and LEVEL/parasitics/CORNER.spef under build/signoff, LEVEL being troilite_mts and mts_part
+with the revision's suffix (--suffix).
 """
 import argparse
 import os
@@ -23,7 +27,7 @@ SKEW_LIMIT_PS = 100.0
 CORNERS = {"slow": "SS", "fast": "FF"}
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 MACROS = ("fakeram_256x128", "fakeram7_64x256")
-FINAL = "results/asap7/{level}/base/6_final.{suffix}"
+SIGNOFF = ROOT / "build" / "signoff"
 
 
 class CannotRun(Exception):
@@ -38,7 +42,7 @@ def need(path):
 
 
 def corner_files(pairs, default):
-    files = {corner: default for corner in CORNERS}
+    files = dict(default)
     for pair in pairs or []:
         corner, _, path = pair.partition("=")
         if corner not in CORNERS or not path:
@@ -87,15 +91,23 @@ def session(corner, top_netlist, part_netlist, top_spef, part_spef, instances, w
         f"read_verilog {part_netlist}",
         f"read_verilog {top_netlist}",
         "link_design troilite_mts",
-        "set ::SIGNOFF_MODE func",
-        "set ::clock_tree_built 1",
-        f"read_sdc {ROOT / 'constraints/troilite_mts.sdc'}",
-        "set_propagated_clock [all_clocks]",
     ]
+    # Parasitics go ahead of the constraints, as the sign-off reads them, so that the ports'
+    # reference register is chosen on the extracted clock tree.
     if top_spef:
         lines.append(f"read_spef {top_spef}")
     for instance in instances:
         lines.append(f"read_spef -path {instance} {part_spef}")
+    lines += [
+        "set ::SIGNOFF_MODE func",
+        "set ::clock_tree_built 1",
+        f"read_sdc {ROOT / 'constraints/troilite_mts.sdc'}",
+        "set_propagated_clock [all_clocks]",
+        # The partition's SRAM has a typical view only, and the partition's constraints derate
+        # it by 10% where the top's give every cell 5%.
+        "set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]",
+        "set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]",
+    ]
     lines += [
         "report_parasitic_annotation -report_unannotated",
         'puts "SETUP [format %.1f [worst_slack -max]]"',
@@ -201,7 +213,9 @@ def dangling(pin, top_netlist, part_netlist, instances):
     no parasitics to annotate."""
     path = pin.split("/")
     if len(path) < 2:
-        return False
+        # A top port that no cell joins
+        pins, joins, ports = connections(top_netlist)
+        return joins.get(pin, 0) == 0
     netlist = part_netlist if len(path) == 3 and path[0] in instances else top_netlist
     pins, joins, ports = connections(netlist)
     net = pins.get((path[-2], path[-1]))
@@ -209,10 +223,12 @@ def dangling(pin, top_netlist, part_netlist, instances):
 
 
 def check(args):
-    top_netlist = need(args.top_netlist or BUILD / "troilite_mts" / FINAL.format(level="troilite_mts", suffix="v"))
-    part_netlist = need(args.part_netlist or BUILD / "mts_part" / FINAL.format(level="mts_part", suffix="v"))
-    part_spefs = corner_files(args.part_spef, BUILD / "mts_part" / FINAL.format(level="mts_part", suffix="spef"))
-    top_spefs = corner_files(args.top_spef, BUILD / "troilite_mts" / FINAL.format(level="troilite_mts", suffix="spef"))
+    signoff = Path(args.signoff)
+    top_level, part_level = signoff / f"troilite_mts{args.suffix}", signoff / f"mts_part{args.suffix}"
+    top_netlist = need(args.top_netlist or top_level / "layout/final.v")
+    part_netlist = need(args.part_netlist or part_level / "layout/final.v")
+    part_spefs = corner_files(args.part_spef, {corner: part_level / f"parasitics/{name}.spef" for corner, name in CORNERS.items()})
+    top_spefs = corner_files(args.top_spef, {corner: top_level / f"parasitics/{name}.spef" for corner, name in CORNERS.items()})
     corners = args.corner or list(CORNERS)
     for corner in corners:
         if corner not in CORNERS:
@@ -268,6 +284,8 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--signoff", default=str(SIGNOFF))
+    parser.add_argument("--suffix", default="")
     parser.add_argument("--top-netlist")
     parser.add_argument("--part-netlist")
     parser.add_argument("--top-spef", action="append")
