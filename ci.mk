@@ -7,9 +7,10 @@ SIGNOFF_CORES := 7
 ci: ci-model ci-function ci-flow ci-early ci-final
 	@echo "5 passed, 0 failed"
 
-# The final revision: its bench and early sign-off of both levels. Its coverage and mutants
-# run in the whole sign-off (make signoff), which keeps CI within 20 minutes.
-ci-final: final/ci-function final/ci-early
+# The final revision: its bench, its crossings through short core resets and early sign-off of
+# both levels. Its coverage and mutants run in the whole sign-off (make signoff), which keeps
+# CI within 20 minutes.
+ci-final: final/ci-function final/check-xing final/ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_mts_model.py
@@ -30,7 +31,7 @@ ci-function:
 
 ci-flow: ci-part equiv-part place-part check-part check-test
 
-ci-early: place-part views-part $(TOP_SIGNED_SYNTH)
+ci-early: place-part views-part signoff-views-part $(TOP_SIGNED_SYNTH)
 	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
 	signoff run signoff/troilite_mts$(SIGNOFF_NAME).toml --early $(TOP_SIGNED_SYNTH) -j 8 --out $(CI_BUILD)/troilite_mts_early
 
