@@ -5,7 +5,8 @@
 #   make synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top picture-top
 #   make check-test
 #   make signoff (both revisions, every level from the sources through sign-off), handoff, views-top
-#   make extract-part extract-top signoff-views-part signoff-timing-part signoff-timing-top flat-record
+#   make extract-part extract-top signoff-views-part signoff-timing-part signoff-timing-top
+#   make flat-record flat-pins (flat timing against each level's sign-off, for the record)
 #   make area-part area-top (area by unit and by cause, for the record)
 #   make final/TARGET (any target above, for the final revision)
 #
@@ -824,7 +825,7 @@ signoff-revision:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-timing-part signoff-timing-top || status=1; \
 	$(MAKE) --no-print-directory checks-part checks-top || status=1; \
-	$(MAKE) --no-print-directory flat-record || status=1; \
+	$(MAKE) --no-print-directory flat-record flat-pins || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

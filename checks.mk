@@ -94,6 +94,14 @@ flat-record: $(SEQ_LIBS) $(PART_SIGNOFF_VIEWS)/mts_part.lef
 	    python3 scripts/flat_tables.py $$table $(CHECKS_BUILD)/flat_record > $(CHECKS_BUILD)/flat_record/$$table.rst || exit 1; \
 	done
 
+# Every partition pin's worst path, flat and in the top's sign-off set-up (about 15 minutes)
+.PHONY: flat-pins
+flat-pins: $(SEQ_LIBS) $(PART_SIGNOFF_VIEWS)/mts_part.lef
+	python3 scripts/flat_paths.py --revision $(REVISION) --signoff $(BASE_BUILD)/signoff \
+	    --views $(PART_SIGNOFF_VIEWS) --out $(CHECKS_BUILD)/flat_pins --pins
+	python3 scripts/flat_tables.py pins $(CHECKS_BUILD)/flat_pins > $(CHECKS_BUILD)/flat_pins/pins.rst
+	@cat $(CHECKS_BUILD)/flat_pins/pins.rst
+
 # A later revision on the base's floorplan: outline, rows, pins, macros, taps and grid
 check-frozen: $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF)
 	$(call check_run,frozen_part,python3 scripts/check_frozen_floorplan.py \

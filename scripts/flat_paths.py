@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Paths of troilite_mts read flat and by each level's own sign-off set-up, part by part.
 
-usage: flat_paths.py --revision base|final --out DIR [--signoff DIR] [--views DIR] [--jobs N]
+usage: flat_paths.py --revision base|final --out DIR [--signoff DIR] [--views DIR] [--jobs N] [--pins]
 
 Every level's netlist, database and parasitics come from the sign-off command's output
 (build/signoff/NAME/layout and parasitics). The flat reading runs in sta with both
 levels' netlists; the top and the partition alone run in openroad from their sign-off
 databases with their own constraints, as the sign-off reads them, the top with the
 partition's timing views. The result is DIR/paths.json and DIR/budgets.json, and the
-tables that flat_tables.py writes from them.
+tables that flat_tables.py writes from them. With --pins it reads instead the worst path
+through every partition pin, flat and in the top's sign-off set-up, into DIR/pins.json.
 """
 import argparse
 import json
@@ -267,6 +268,101 @@ foreach pin [all_registers -clock_pins] {
     puts "CLOCKPIN [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
 """
+
+
+# The worst path through each partition pin: an input through the partition's own loads in
+# flat and through the view's pin alone, an output through the top's loads in both
+PINS_BODY = r"""
+proc boundary_slacks {flat} {
+    foreach inst {u_part0 u_part1 u_part2 u_part3} {
+        foreach hier [get_pins $inst/*] {
+            set name [get_full_name $hier]
+            if {[regexp {/clk$} $name]} continue
+            set through {}
+            if {[get_property $hier direction] eq "output"} {
+                foreach pin [get_pins -of_objects [get_nets -of_objects $hier]] {
+                    if {[string first "$inst/" [get_full_name $pin]] == 0} continue
+                    if {[get_property $pin direction] eq "input"} { lappend through $pin }
+                }
+            } elseif {$flat} {
+                set net [get_nets -quiet $name]
+                if {$net ne ""} {
+                    foreach pin [get_pins -of_objects $net] {
+                        set leaf [get_full_name $pin]
+                        if {[string first "$inst/" $leaf] == 0 && $leaf ne $name && [get_property $pin direction] eq "input"} {
+                            lappend through $pin
+                        }
+                    }
+                }
+            } else {
+                set through [list $hier]
+            }
+            if {![llength $through]} {
+                puts "PIN $name none"
+                continue
+            }
+            foreach side {max min} {
+                set ends [find_timing_paths -path_delay $side -through $through -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    puts "PIN $name $side untimed"
+                    continue
+                }
+                set end [lindex $ends 0]
+                puts "PIN $name $side [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+            }
+        }
+    }
+}
+"""
+
+
+def pin_sessions(args, work):
+    """Flat and the top alone at SS and FF, each pin's worst path in each."""
+    signoff = Path(args.signoff)
+    suffix = "" if args.revision == "base" else "_final"
+    top, part = signoff / f"troilite_mts{suffix}", signoff / f"mts_part{suffix}"
+
+    def flat(corner):
+        lines = [f"read_liberty {lib}" for lib in cell_libs(corner)]
+        lines += [f"read_verilog {need(part / 'layout/final.v')}", f"read_verilog {need(top / 'layout/final.v')}",
+                  "link_design troilite_mts", f"read_spef {need(top / 'parasitics' / (corner + '.spef'))}"]
+        lines += [f"read_spef -path {inst} {need(part / 'parasitics' / (corner + '.spef'))}" for inst in PARTS]
+        lines += ["set ::SIGNOFF_MODE func", "set ::clock_tree_built 1",
+                  f"read_sdc {ROOT / 'constraints/troilite_mts.sdc'}",
+                  "set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]",
+                  "set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]",
+                  PINS_BODY, "boundary_slacks 1", 'puts "SESSION DONE"']
+        script = work / f"pins_flat_{corner}.tcl"
+        script.write_text("\n".join(lines) + "\n")
+        return run_tool("sta", script, work / f"pins_flat_{corner}.log", timeout=5400)
+
+    def alone(corner):
+        spef = need(top / "parasitics" / f"{corner}.spef")
+        lines = [f"read_liberty {lib}" for lib in cell_libs(corner)]
+        lines.append(f"read_liberty {need(Path(args.views) / f'mts_part_{CORNERS[corner]}.lib')}")
+        lines += [f"read_db {need(top / 'layout/final.odb')}",
+                  f"sta::set_path_divider [lindex [exec grep -m1 DIVIDER {spef}] 1]", f"read_spef {spef}",
+                  "sta::set_path_divider /", "set ::SIGNOFF_MODE func", f"set ::SIGNOFF_ROLE {CORNERS[corner]}",
+                  "set ::clock_tree_built 1", f"read_sdc {ROOT / 'constraints/troilite_mts.sdc'}",
+                  PINS_BODY, "boundary_slacks 0", 'puts "SESSION DONE"']
+        script = work / f"pins_top_{corner}.tcl"
+        script.write_text("\n".join(lines) + "\n")
+        return run_tool("openroad", script, work / f"pins_top_{corner}.log", timeout=5400)
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = {(reading, corner): pool.submit(flat if reading == "flat" else alone, corner)
+                for reading in ("flat", "top") for corner in CORNERS}
+        logs = {key: job.result() for key, job in jobs.items()}
+    result = {}
+    for (reading, corner), text in logs.items():
+        for name, side, rest in re.findall(r"^PIN (\S+) (max|min) (.*)$", text, re.M):
+            fields = rest.split()
+            if fields[0] == "untimed":
+                continue
+            slot = result.setdefault(corner, {}).setdefault(side, {}).setdefault(name, {})
+            slot[reading] = {"slack": float(fields[0]), "start": fields[1], "end": fields[2]}
+    (Path(args.out) / "pins.json").write_text(json.dumps(result, indent=1))
+    print(f"wrote {Path(args.out) / 'pins.json'}")
 
 
 # Parsing of one report_checks path into its parts
@@ -546,11 +642,17 @@ def main():
     parser.add_argument("--signoff", default=str(ROOT / "build/signoff"))
     parser.add_argument("--views")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--pins", action="store_true")
     args = parser.parse_args()
     if not args.views:
         args.views = str(ROOT / "build" / ("" if args.revision == "base" else "final") / "mts_part/signoff_views")
     try:
-        analyse(args)
+        if args.pins:
+            work = Path(args.out) / "work"
+            work.mkdir(parents=True, exist_ok=True)
+            pin_sessions(args, work)
+        else:
+            analyse(args)
     except CannotRun as error:
         print(f"cannot run: {error}")
         return 2

@@ -6,6 +6,7 @@ usage: flat_tables.py paths DIR     the recorded paths, flat against each level'
        flat_tables.py budgets DIR   the partition's port budgets against the routed top
        flat_tables.py measured DIR...   the budgets that the routed tops present, where short
        flat_tables.py clocks DIR    clk at each partition, flat and alone
+       flat_tables.py pins DIR      every partition pin's worst path, top against flat
 """
 import json
 import math
@@ -244,6 +245,39 @@ def clocks_table(budgets):
                   "register mean, alone"], rows)
 
 
+def pins_table(pins):
+    """Top less flat on each partition pin's worst path: the most optimistic and how many
+    pins exceed 2 ps, on paths between registers and on paths from or to a top port."""
+    rows = []
+    over = []
+    for corner in ("SS", "FF"):
+        for side in ("max", "min"):
+            for kind in ("boundary", "port"):
+                diffs = []
+                for name, readings in pins.get(corner, {}).get(side, {}).items():
+                    if "flat" not in readings or "top" not in readings:
+                        continue
+                    flat = readings["flat"]
+                    registers = "/" in flat["start"] and "/" in flat["end"]
+                    if registers != (kind == "boundary"):
+                        continue
+                    diff = readings["top"]["slack"] - flat["slack"]
+                    diffs.append((diff, name, flat["slack"]))
+                    if kind == "boundary" and diff > LIMIT_PS:
+                        over.append((corner, side, name, diff, flat["slack"]))
+                if diffs:
+                    rows.append([f"{'setup' if side == 'max' else 'hold'} {corner}", kind, str(len(diffs)),
+                                 f"{max(diffs)[0]:+.1f}", f"{min(diffs)[0]:+.1f}",
+                                 str(sum(diff > LIMIT_PS for diff, _, _ in diffs))])
+    text = table(["check", "paths", "pins", "top less flat, most", "least", "over 2 ps"], rows)
+    if over:
+        text += "\n\nBoundary pins where the top reads over 2 ps more than flat:\n\n" + table(
+            ["corner", "check", "pin", "top less flat", "flat"],
+            [[corner, "setup" if side == "max" else "hold", name, f"{diff:+.1f}", f"{flat:.1f}"]
+             for corner, side, name, diff, flat in sorted(over, key=lambda row: -row[3])])
+    return text
+
+
 def measured_budgets(folders):
     """The budgets that the routed tops present, where they fall short of the constraints':
     the worst over both revisions, every pin of a group and each corner role."""
@@ -272,6 +306,9 @@ def measured_budgets(folders):
 def main():
     if len(sys.argv) >= 3 and sys.argv[1] == "measured":
         print(measured_budgets(sys.argv[2:]))
+        return 0
+    if len(sys.argv) == 3 and sys.argv[1] == "pins":
+        print(pins_table(json.loads((Path(sys.argv[2]) / "pins.json").read_text())))
         return 0
     if len(sys.argv) == 3 and sys.argv[1] == "clocks":
         print(clocks_table(json.loads((Path(sys.argv[2]) / "budgets.json").read_text())))
