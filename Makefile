@@ -826,6 +826,7 @@ signoff-revision:
 	$(MAKE) --no-print-directory signoff-timing-part signoff-timing-top || status=1; \
 	$(MAKE) --no-print-directory checks-part checks-top || status=1; \
 	$(MAKE) --no-print-directory flat-record flat-pins || status=1; \
+	$(MAKE) --no-print-directory check-view-flat || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

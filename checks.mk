@@ -2,6 +2,7 @@
 #
 #   make check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part
 #   make check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
+#   make check-view-flat   the top's sign-off against flat through every partition pin (after flat-pins)
 #   make checks        every check whose inputs exist, and a list of those left out
 #   make checks-test   each check on damaged inputs, which it must fail
 #   make final/check-frozen   the final revision on the base's floorplan
@@ -102,6 +103,11 @@ flat-pins: $(SEQ_LIBS) $(PART_SIGNOFF_VIEWS)/mts_part.lef
 	python3 scripts/flat_tables.py pins $(CHECKS_BUILD)/flat_pins > $(CHECKS_BUILD)/flat_pins/pins.rst
 	@cat $(CHECKS_BUILD)/flat_pins/pins.rst
 
+# The top's sign-off against flat timing through every partition pin, from flat-pins
+.PHONY: check-view-flat
+check-view-flat:
+	$(call check_run,view_flat,python3 scripts/check_view_flat.py $(CHECKS_BUILD)/flat_pins/pins.json)
+
 # A later revision on the base's floorplan: outline, rows, pins, macros, taps and grid
 check-frozen: $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF)
 	$(call check_run,frozen_part,python3 scripts/check_frozen_floorplan.py \
@@ -140,5 +146,6 @@ checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def $(if $(filter b
 	bash scripts/test_check_idle_power.sh
 	bash scripts/test_check_channels.sh $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF),$(TOP_BUILD)/placed.def) $(PART_LEF)
 	bash scripts/test_check_flat_timing.sh
+	bash scripts/test_check_view_flat.sh $(CHECKS_BUILD)/flat_pins/pins.json
 	bash scripts/test_check_frozen_floorplan.sh $(BASE_BUILD)/mts_part/frozen/mts_part_frozen.def \
 	    $(BASE_BUILD)/mts_part/final/mts_part.def
