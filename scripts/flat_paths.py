@@ -551,9 +551,9 @@ def analyse(args):
             return sorted(paths, key=lambda path: path["flat_slack_ps"])[:count]
         crossing = lists.get("boundary_in", []) + lists.get("boundary_out", [])
         registers = [path for path in crossing if "/" in path["start"] and "/" in path["end"]]
-        ports = [path for path in crossing if path not in registers]
+        at_ports = [path for path in crossing if path not in registers]
         chosen[corner] = {"boundary": worst(registers, COUNTS["boundary"]),
-                          "port": worst(ports, COUNTS["port"]),
+                          "port": worst(at_ports, COUNTS["port"]),
                           "partition": worst(lists.get("partition", []), COUNTS["partition"]),
                           "top": worst(lists.get("top", []), COUNTS["top"])}
 
