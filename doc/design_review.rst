@@ -544,3 +544,96 @@ no run of the project's own bench covers the case.
        exchange after a core reset ended within 100 ns of ``rst_n`` at the
        nominal clocks, against the 2 us allowed.
      - ``core_reset``, ``strobes``
+
+Since release 1.4 the crossing bench's short core resets are part of the
+project as the crossing sweep (``check-xing``), which fails on the second form
+of the change above.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 changes the partition's timing views for the top's sign-off and
+the partition's port budgets in the sign-off modes, from traces of flat timing
+against each level's own sign-off (run record "Release 1.4: flat timing
+against the sign-off, views and port budgets"). The change was reviewed before
+it was committed, from its diff and those traces, by a reviewer who had no
+part in it. The reviewer did not rely on the recorded paths alone but read the
+worst path through every partition boundary pin, flat, with the old views
+and with the new, in both revisions, modes and corners, in sessions that gave
+the sign-off's own figures. The table keeps each finding with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Finding
+     - Severity
+     - Fix
+   * - The views written from the sign-off's extraction still left the top's
+       sign-off more hold slack than flat on input pins whose net inside the
+       partition is long: ``u_part1/cfg_wdata[2]`` +5.8 ps at SS and +4.5 ps
+       at FF, 13 pins over 2 ps at SS. A view gives the pin its whole inner
+       net as one load, which slows the top's driver, and its hold check
+       carries that net's wire delay as well.
+     - major
+     - Each input pin's hold checks come from a second view written with the
+       input nets ideal. Over every boundary pin the top's sign-off then reads
+       at most 2.5 ps more hold slack than flat at SS and 1.3 ps at FF in the
+       final revision (1.8 and 0.8 ps in the base), and setup at most 0.7 ps
+       more. Five output pins (``res_data[47]`` in each partition and
+       ``u_part0/res_data[62]``) stay over 2 ps at SS; their cause was not
+       found, and they are listed as open.
+   * - The typical corner, whose sign-off role is ``typical``, kept the
+       half-period budgets, which the tops miss at TT by up to 89.8 ps
+       (``seq_clk_en`` setup) and 40.6 ps (``res_range`` hold).
+     - major
+     - The budgets have typical lines: the functional mode's from the
+       review's reading at TT, scan shift's setup from the slow role and its
+       hold from the functional mode's typical lines.
+   * - The hand-off SDC was written without a role, so it carried the
+       half-period budgets.
+     - moderate
+     - The hand-off writes one SDC for each mode and corner role.
+   * - The top-port differences are counted from the reference register's late
+       arrival for setup and early arrival for hold, not from the mean alone:
+       against flat the top's sign-off reads 13.9 ps more input hold and
+       10.8 ps more output setup at SS in the final revision, not only 7 ps of
+       input hold at FF. The top's constraints said the flat reference lies
+       later at SS; it lies earlier at both corners.
+     - moderate
+     - The comment is corrected, and the run record and the integration notes
+       give all four offsets. The budgets stay counted as the sign-off counts
+       them.
+   * - Scan shift's ``seq_clk_en`` budgets (589 and 313 ps) came from a
+       reading without the mended clock gates.
+     - minor
+     - 344 and 181 ps, as in the functional mode.
+   * - The margins are taken from pin slacks, which leave out CRPR and differ
+       from the worst path's slack by up to 41 ps either way.
+     - minor
+     - Not changed. The review's reading path by path gives every line of the
+       budgets but the one above, and the record says how they were taken.
+   * - Taking the worse of both revisions binds the base partition to the
+       final top: its hold at FF falls from 11.5 to 9.3 ps on the final top's
+       ``scan_in`` budget.
+     - minor
+     - Kept, so that one set of constraints serves both revisions; the record
+       says where it binds.
+   * - The flat reading defaulted to the old views, the budget table named a
+       wrong worst pin, the copy of the sequential Liberty removed more
+       conditions than those on the clock gates' arc, and the report in the
+       sign-off's modes left out the typical corner, recovery and gating
+       checks and the second reading of the parasitics.
+     - minor
+     - Each is mended.
+   * - An edit of the budgets reran the partition's layout, since the
+       constraints are a layout input, and the constraints cited the run
+       record by its file name.
+     - low
+     - The budgets stand in a file of their own that only the sign-off modes
+       read, and it names the record by its title.
+   * - Re-extraction changes only the SPEF's date line, which moves the
+       hand-off checksums; the flat check's rule for a top port that no cell
+       joins does not read bus concatenations.
+     - low
+     - Noted. No port is joined only in a concatenation today.

@@ -140,33 +140,38 @@ layouts of the clean rebuild of commit cd4d8a6, as in release 1.0, and
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
 table gives the rising edge at an input transition of 20 ps, from the base
-revision's hand-off views of release 1.1, from the clean rebuild of commit
-cd4d8a6. Release 1.0's views give the same figures. The early figure carries
-the 0.95 derate and the late one the 1.05 derate. The arcs grow slowly with
-the input transition (for example 542.1 ps late for ``clk`` at 80 ps in the
-slow view). The final revision's views give their own figures, in the second
-table.
+revision's hand-off views of release 1.4, from the clean rebuild of commit
+b83a4cc. The early figure carries the 0.95 derate and the late one the 1.05
+derate. The arcs grow slowly with the input transition. Release 1.4's views
+are written from the sign-off's extraction, and their late ``clk`` arc is
+11.7 ps longer at SS than release 1.1's (532.2 ps); flat timing on the same
+parasitics spreads the clock 11.3 ps wider than on the router's (88.1 against
+76.8 ps). The final revision's
+views give their own figures, in the second table.
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    441.0 ps        532.2 ps        53.3 ps         60.1 ps
-typical   TT, 0.70 V, 25 C     335.9 ps        403.2 ps        40.7 ps         46.2 ps
-fast      FF, 0.77 V, 0 C      275.8 ps        330.6 ps        33.1 ps         38.0 ps
+slow      SS, 0.63 V, 100 C    442.5 ps        543.9 ps        52.8 ps         59.5 ps
+typical   TT, 0.70 V, 25 C     338.1 ps        414.3 ps        40.4 ps         45.8 ps
+fast      FF, 0.77 V, 0 C      278.7 ps        341.0 ps        32.9 ps         37.7 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
-The final revision's hand-off views of release 1.3, from the clean rebuild of
-commit 86cb5fc, give the figures below (the partition's layout is release
-1.2's unchanged). Its ``pclk`` tree is deeper, because the 32
-``COEF`` words and the larger configuration snapshot put 1,445 flops on
-``pclk`` (165 in the base).
+The final revision's hand-off views of release 1.4 give the figures below,
+written by ``make final/views-top`` of commit d709be2 from release 1.3's
+routed top, which the clean rebuild of b83a4cc reproduces byte for byte. Its
+``pclk`` tree is deeper, because the 32 ``COEF`` words and the larger
+configuration snapshot put 1,445 flops on ``pclk`` (165 in the base). Release
+1.3's views, from the router's extraction, read 462.1, 550.7, 200.7 and
+228.1 ps in the slow row; the 448.8, 545.3, 188.4 and 216.5 ps that this
+table gave for them are not what those views read.
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    448.8 ps        545.3 ps        188.4 ps        216.5 ps
-typical   TT, 0.70 V, 25 C     339.3 ps        410.6 ps        144.1 ps        163.7 ps
-fast      FF, 0.77 V, 0 C      277.0 ps        335.8 ps        118.2 ps        133.3 ps
+slow      SS, 0.63 V, 100 C    476.0 ps        572.6 ps        199.1 ps        226.2 ps
+typical   TT, 0.70 V, 25 C     365.7 ps        443.9 ps        154.1 ps        169.4 ps
+fast      FF, 0.77 V, 0 C      302.2 ps        370.1 ps        124.9 ps        137.9 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
 The port budgets below do not count from the clock pin. They count from the
@@ -373,18 +378,82 @@ file                        contents
 ``LEVEL_fast.lib``          timing view at FF, 0.77 V, 0 C
 ``LEVEL.v``                 netlist of the routed layout
 ``LEVEL.spef``              parasitics of the routed layout, one extraction
-``LEVEL_func.sdc``          constraints of the functional mode, written out flat
-``LEVEL_shift.sdc``         constraints of scan shift, written out flat
+``LEVEL_func_ROLE.sdc``     constraints of the functional mode, written out flat,
+                            for each corner role (``slow``, ``typical``, ``fast``);
+                            only the partition's port budgets differ between them
+``LEVEL_shift_ROLE.sdc``    constraints of scan shift, the same way
 ==========================  =====================================================
 
-The timing views come from the routed layout's own extraction, one corner at a
-time.
+The timing views come from the routed layout's extraction as the sign-off makes
+it, one corner at a time, and so does ``LEVEL.spef``. The top's views were made
+with the partitions' views of the same corner in place.
 
 For placement and SoC timing the top's folder is enough, because its timing
 views were made with the partitions' views of the same corner in place. The
 top's netlist and SPEF stop at the partitions, which they hold as cells, so a
 gate-level simulation or a flat timing run needs the partition's netlist and
 SPEF as well.
+
+Timing by the views
+-------------------
+
+The block's sign-off times the top with the partitions' views, and the SoC
+will time the block by the top's views, so both were read against flat timing
+of the whole hierarchy on the signed layouts (``runs/012-flat-timing.rst``).
+Inside a partition and inside the top the two readings are the same. Through
+every pin of the partitions, on the worst path between a top register and a
+partition register, the top's sign-off reads at most 0.7 ps more setup
+slack than flat and at most 2.5 ps more hold slack, the latter on five
+output pins of the final revision. On the sample streams' paths from the
+block's pins into a partition the views are pessimistic, by up to 8 ps at SS,
+because a view loads the pin's driver with the partition's whole net as one
+capacitance.
+
+The block's port budgets count from the mean clock arrival over the top's own
+registers, as the sign-off counts them. Over every register of the hierarchy
+the mean lies earlier, in the final revision by 10.7 ps at SS and 7.2 ps at FF
+(within 2 ps in the base). Against that mean, and counting the reference
+register's early arrival for hold and late arrival for setup, the final
+revision's inputs have up to 13.9 ps less hold and its outputs up to 10.8 ps
+less setup at SS than the budget table shows, and 7.2 / 4.2 ps at FF. The
+block meets them in flat timing.
+
+Keep 3 ps of hold margin at the block's pins when the SoC times the block by
+its views. If it times the ports by the budgets above instead, keep 14 ps more
+hold on the inputs and 11 ps more setup on the outputs, or take the budgets
+from the flat figures of the run record.
+
+Inside the block, ``clk`` reaches each partition's clock pin as below, from
+flat timing at SS (late) and FF (early). The partitions' own port budgets
+count from their registers' mean arrival, so they do not depend on these
+figures.
+
+========  =========  ========  ================  =============  ======  =============
+revision  partition  corner    at its clock pin  register mean  inside  inside, alone
+========  =========  ========  ================  =============  ======  =============
+base      u_part0    SS late   331.8             547.3          215.5   232.3
+base      u_part1    SS late   327.2             542.6          215.4   232.3
+base      u_part2    SS late   315.4             532.5          217.1   232.3
+base      u_part3    SS late   320.1             535.5          215.3   232.3
+base      u_part0    FF early  196.5             296.2          99.7    105.2
+base      u_part1    FF early  192.9             292.6          99.7    105.2
+base      u_part2    FF early  181.6             281.6          100.1   105.2
+base      u_part3    FF early  187.9             287.5          99.7    105.2
+final     u_part0    SS late   342.5             570.0          227.5   245.0
+final     u_part1    SS late   334.8             562.1          227.3   245.0
+final     u_part2    SS late   347.0             572.2          225.3   245.0
+final     u_part3    SS late   349.4             574.7          225.3   245.0
+final     u_part0    FF early  203.8             308.4          104.6   110.6
+final     u_part1    FF early  197.7             302.3          104.6   110.6
+final     u_part2    FF early  205.1             309.1          104.0   110.6
+final     u_part3    FF early  207.0             311.1          104.1   110.6
+========  =========  ========  ================  =============  ======  =============
+
+"At its clock pin" is the arrival at the first cell inside the partition, and
+"inside" the partition's own tree from there to its registers' mean, in ps, from the run record.
+"Inside, alone" is the registers' mean in the partition's own sign-off,
+counted from its clock port, which it drives by a ``BUFx2_ASAP7_75t_R``; that
+cell's 15 to 20 ps is most of the difference.
 
 Estimates
 ---------

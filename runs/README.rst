@@ -48,6 +48,10 @@ ecf8d46     mts_part_final  sign-off      +32.1    0          +14.2      0      
 86cb5fc     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
 86cb5fc     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
 86cb5fc     troilite_mts_f  clean build   +40.3    0          +6.9       0         0      24,882, 4,861 um2
+b83a4cc     mts_part        clean build   +26.2    0          +9.3       0         0      14,215, 2,640 um2
+b83a4cc     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
+b83a4cc     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
+b83a4cc     troilite_mts_f  clean build   +40.3    0          +6.9       0         0      24,882, 4,861 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The first trial placement ran before the SRAM keep-out went from 2 to 4 um
@@ -85,12 +89,22 @@ Records:
   release 1.2, the change of release 1.3 and the steps that led to it, the
   trace of the final partition's hold buffers, and the figures of release
   1.3
+- ``011-crossing-bench.rst``: the final revision's short-core-reset crossing
+  sweep, its cases and checks, and its failure on the second form of release
+  1.3's change
+- ``012-flat-timing.rst``: flat timing against each level's sign-off, the
+  traces of every difference to the extraction, the views' pin model and the
+  ports' reference, the views and port budgets of release 1.4, and the
+  flow's final report in the sign-off's modes
 
 ``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6,
-6557641 and 86cb5fc are the sign-off runs of ``make signoff`` in a clean clone of that
-commit, recorded with ``--record``; ``runs/signoff.csv`` holds the figures of
-86cb5fc, where every configuration but ``troilite_mts_final`` gave the
-figures of its 6557641 row. In the rebuild of cd4d8a6 both final configurations gave the figures
+6557641, 86cb5fc and b83a4cc are the sign-off runs of ``make signoff`` in a
+clean clone of that commit, recorded with ``--record``; ``runs/signoff.csv``
+holds the figures of b83a4cc. Its layouts are 86cb5fc's, and only the base
+partition's slacks moved, with the port budgets that the routed tops present;
+the rest of the figures equal 86cb5fc's but for the tops' power at the
+workload, which moved by under 0.01 mW (229.795 and 231.579 mW against 229.802
+and 231.583 mW). In the rebuild of cd4d8a6 both final configurations gave the figures
 of their e0e0db9 rows, and in that of 6557641 both base configurations gave
 the figures of their cd4d8a6 rows. The trial row of 86cb5fc is the routed
 top of release 1.3 in a copy of 6557641's rebuild, with the sign-off

@@ -9,10 +9,10 @@ mts_part,core_area_um2,3966.87
 mts_part,die_area_um2,21005.7
 mts_part,excepted_endpoints,0
 mts_part,exceptions,2
-mts_part,hold_slack_ns,0.011547
+mts_part,hold_slack_ns,0.00934
 mts_part,period_ns,0.8888
 mts_part,power_mw,51.6842
-mts_part,setup_slack_ns,0.032639
+mts_part,setup_slack_ns,0.0262
 mts_part,synth_cells,12564
 mts_part,timed_endpoints,19428
 mts_part,wire_length_um,232419
@@ -48,7 +48,7 @@ troilite_mts,exceptions,10
 troilite_mts,hold_slack_ns,0.009989
 troilite_mts,max_delays_ns,0.8888
 troilite_mts,period_ns,0.8888
-troilite_mts,power_mw,229.802
+troilite_mts,power_mw,229.795
 troilite_mts,setup_slack_ns,0.035021
 troilite_mts,synth_cells,17926
 troilite_mts,timed_endpoints,33568
@@ -68,7 +68,7 @@ troilite_mts_final,exceptions,10
 troilite_mts_final,hold_slack_ns,0.006949
 troilite_mts_final,max_delays_ns,0.8888
 troilite_mts_final,period_ns,0.8888
-troilite_mts_final,power_mw,231.583
+troilite_mts_final,power_mw,231.579
 troilite_mts_final,setup_slack_ns,0.04026
 troilite_mts_final,synth_cells,20691
 troilite_mts_final,timed_endpoints,39182
