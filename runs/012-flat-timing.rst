@@ -423,6 +423,6 @@ What was not done
 - The typical budget of ``smp_chan`` is 0.04 ps short in the base, from its
   rounding.
 - The idle-power check still reads the router's extraction of the top.
-- The final revision's flat record and reports were read on release 1.3's
-  build at commit d709be2; the clean rebuild's own reading of them had not
-  ended when this record was written.
+- The final revision's tables were first read on release 1.3's build at
+  commit d709be2; the clean rebuild's own reading, on the same scripts, gave
+  the same tables, reports and views.
