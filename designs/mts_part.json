@@ -30,6 +30,7 @@
     "files": [
       "rtl/mts_sync.sv",
       "rtl/mts_reset_sync.sv",
+      "rtl/mts_release_sync.sv",
       "rtl/mts_sram_64x256.sv",
       "rtl/mts_top_reset.sv",
       "rtl/mts_top_apb.sv",

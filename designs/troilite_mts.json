@@ -5,6 +5,7 @@
     "rtl/mts_icg.sv",
     "rtl/mts_sync.sv",
     "rtl/mts_reset_sync.sv",
+    "rtl/mts_release_sync.sv",
     "rtl/mts_sram_256x128.sv",
     "rtl/mts_sram_64x256.sv",
     "rtl/mts_part_ingress.sv",

@@ -3,9 +3,12 @@
 // is up, and the core side copies it once the synchronized request arrives, then
 // acknowledges. A snapshot is sent after every write, after the APB reset and whenever
 // the core side asks for one. Only the request and acknowledge bits are synchronized.
+// The core reset abandons a command exchange on both sides and drops a command that is
+// still pending when it falls.
 module mts_top_cfg_xing (
   input  logic        pclk,
   input  logic        apb_rst_n,
+  input  logic        core_rst_pclk_n,
   input  logic [1:0]  corr_scale,
   input  logic [1:0]  readout_shift,
   input  logic [31:0] chan_en,
@@ -15,6 +18,7 @@ module mts_top_cfg_xing (
   output logic [1:0]  cmd_busy,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        cmd_rst_n,
   input  logic        cfg_want,
   input  logic        cfg_idle,
   output logic        cfg_new,
@@ -59,14 +63,14 @@ module mts_top_cfg_xing (
 
   mts_sync u_cmd_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (cmd_rst_n),
     .d     (cmd_req_q),
     .q     (cmd_req_sync)
   );
 
   mts_sync u_cmd_ack_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (core_rst_pclk_n),
     .d     (cmd_ack_q),
     .q     (cmd_ack_sync)
   );
@@ -120,18 +124,29 @@ module mts_top_cfg_xing (
   logic [1:0] cmd_pending_q;
   logic [1:0] cmd_hold_q;
   logic       cmd_send;
+  logic       core_rst_seen_q;
+  logic       cmd_drop;
 
-  assign cmd_send = apb_rst_n & ~cmd_req_q & ~cmd_ack_sync & (|cmd_pending_q);
+  assign cmd_send = apb_rst_n & core_rst_pclk_n & ~cmd_req_q & ~cmd_ack_sync
+                  & (|cmd_pending_q);
+
+  // A command written before the core reset falls is dropped at the first pclk edge after
+  // the fall. One written while the reset is low stays pending and is sent after it.
+  always_ff @(posedge pclk) begin
+    core_rst_seen_q <= core_rst_pclk_n;
+  end
+
+  assign cmd_drop = core_rst_seen_q & ~core_rst_pclk_n;
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      cmd_pending_q <= '0;
-      cmd_req_q     <= 1'b0;
-    end else begin
-      cmd_pending_q <= cmd_written | (cmd_pending_q & {2{~cmd_send}});
-      if (cmd_send)          cmd_req_q <= 1'b1;
-      else if (cmd_ack_sync) cmd_req_q <= 1'b0;
-    end
+    if (!apb_rst_n) cmd_pending_q <= '0;
+    else            cmd_pending_q <= cmd_written | (cmd_pending_q & {2{~cmd_send & ~cmd_drop}});
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n || !core_rst_pclk_n) cmd_req_q <= 1'b0;
+    else if (cmd_send)                  cmd_req_q <= 1'b1;
+    else if (cmd_ack_sync)              cmd_req_q <= 1'b0;
   end
 
   always_ff @(posedge pclk) begin
@@ -146,7 +161,7 @@ module mts_top_cfg_xing (
   assign cmd_capture = cmd_req_sync & ~cmd_ack_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!cmd_rst_n) begin
       cmd_ack_q   <= 1'b0;
       cmd_realign <= 1'b0;
       cmd_clear   <= 1'b0;

@@ -1,8 +1,8 @@
 // Reset synchronizers of both domains and the core reset pipeline. Counting the first
-// clk edge with rst_n high as edge 1, the synchronizers release after edge 2, the central
-// stage after edge 3, and the sequencer, datapath and partition stages after edge 4. The
-// partition stages sit next to each partition (mts_top_retime) and take stage_rst_n.
-// Each sample stream and the link have a synchronizer of their own, which only cuts that
+// clk edge with rst_n high as edge 1, the core synchronizer releases at edge 2, the central
+// stage at edge 3, and the sequencer, datapath and partition stages at edge 4. The
+// partition stages sit next to each partition (mts_top_retime) and take stage_rst_n. Each
+// sample stream and the link have a synchronizer of their own, which only cuts that
 // interface's valid and ready, so that it can stand next to the interface's pins.
 module mts_top_reset (
   input  logic       clk,
@@ -16,7 +16,9 @@ module mts_top_reset (
   output logic       datapath_rst_n,
   output logic [3:0] collect_rst_n,
   output logic       link_rst_n,
-  output logic       apb_rst_n
+  output logic       apb_rst_n,
+  output logic       core_rst_pclk_n,
+  output logic       cmd_rst_n
 );
 
   // synchronizers
@@ -28,15 +30,22 @@ module mts_top_reset (
     .rst_n_sync  (core_rst_n_sync)
   );
 
+  // The stream and link gates release at edge 4. With no clk edge inside the pulse on
+  // rst_n, that is the edge at which the partitions' ingress takes its reset, and the link
+  // has taken its own at edge 3, so no stale ready or valid passes a gate.
   for (genvar s = 0; s < 4; s++) begin : u_stream_reset_sync
-    mts_reset_sync u_sync (
+    mts_reset_sync #(
+      .STAGES (4)
+    ) u_sync (
       .clk         (clk),
       .rst_n_async (rst_n),
       .rst_n_sync  (stream_rst_n_sync[s])
     );
   end
 
-  mts_reset_sync u_link_reset_sync (
+  mts_reset_sync #(
+    .STAGES (4)
+  ) u_link_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_n_sync  (link_rst_n_sync)
@@ -70,5 +79,35 @@ module mts_top_reset (
   assign datapath_rst_n = datapath_q;
   assign collect_rst_n  = collect_q;
   assign link_rst_n     = link_q;
+
+  // The APB side's copy of the core reset is cleared at once by rst_n and released only
+  // after core_out_n, which rises with the sequencer's stage, so it covers the whole core
+  // reset however short rst_n is. The core side of the commands stays in reset until it
+  // has seen the copy released, so it never acts on a request that the APB side drops.
+  logic core_out_n;
+  logic release_q;
+
+  mts_release_sync u_core_out_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .d           (core_rst_n_sync),
+    .q           (core_out_n)
+  );
+
+  mts_release_sync u_core_pclk_reset_sync (
+    .clk         (pclk),
+    .rst_n_async (rst_n),
+    .d           (core_out_n),
+    .q           (core_rst_pclk_n)
+  );
+
+  mts_sync u_core_pclk_release_sync (
+    .clk   (clk),
+    .rst_n (seq_q),
+    .d     (core_rst_pclk_n),
+    .q     (release_q)
+  );
+
+  assign cmd_rst_n = seq_q & release_q;
 
 endmodule

@@ -66,6 +66,8 @@ module troilite_mts #(
   logic       datapath_rst_n;
   logic [3:0] collect_rst_n;
   logic       link_rst_n;
+  logic       core_rst_pclk_n;
+  logic       cmd_rst_n;
   logic       apb_rst_n;
 
   mts_top_reset u_reset (
@@ -80,7 +82,9 @@ module troilite_mts #(
     .datapath_rst_n    (datapath_rst_n),
     .collect_rst_n     (collect_rst_n),
     .link_rst_n        (link_rst_n),
-    .apb_rst_n         (apb_rst_n)
+    .apb_rst_n         (apb_rst_n),
+    .core_rst_pclk_n   (core_rst_pclk_n),
+    .cmd_rst_n         (cmd_rst_n)
   );
 
   // APB registers
@@ -135,6 +139,7 @@ module troilite_mts #(
   mts_top_cfg_xing u_cfg_xing (
     .pclk               (pclk),
     .apb_rst_n          (apb_rst_n),
+    .core_rst_pclk_n    (core_rst_pclk_n),
     .corr_scale         (corr_scale),
     .readout_shift      (readout_shift),
     .chan_en            (chan_en),
@@ -144,6 +149,7 @@ module troilite_mts #(
     .cmd_busy           (cmd_busy),
     .clk                (clk),
     .core_rst_n         (seq_rst_n),
+    .cmd_rst_n          (cmd_rst_n),
     .cfg_want           (cfg_want),
     .cfg_idle           (cfg_idle),
     .cfg_new            (cfg_new),

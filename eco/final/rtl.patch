@@ -1,6 +1,6 @@
 diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
---- a/rtl/mts_part.sv	2026-12-22 21:04:31.029407748 +0000
-+++ b/rtl/mts_part.sv	2026-12-22 21:04:31.034359814 +0000
+--- a/rtl/mts_part.sv	2026-12-23 19:25:23.108034303 +0000
++++ b/rtl/mts_part.sv	2026-12-23 19:25:23.115846977 +0000
 @@ -1,6 +1,7 @@
  // Troilite-MTS partition for one sample stream of CHANNELS channels.
 -// Each accepted sample shifts its channel's history, and the 16-sample window is
@@ -130,7 +130,7 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
    // correlator bank and scale
 diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 --- a/rtl/mts_part_correction.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mts_part_correction.sv	2026-12-22 21:04:31.033220367 +0000
++++ b/rtl/mts_part_correction.sv	2026-12-23 19:25:23.116130868 +0000
 @@ -0,0 +1,90 @@
 +// Gain and phase correction of each sample ahead of the history. A sample stays in the
 +// ingress register for two cycles, and one pair of multipliers serves both: the first
@@ -223,8 +223,8 @@ diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 +
 +endmodule
 diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
---- a/rtl/mts_part_history.sv	2026-12-22 21:04:31.029541859 +0000
-+++ b/rtl/mts_part_history.sv	2026-12-22 21:04:31.034416279 +0000
+--- a/rtl/mts_part_history.sv	2026-12-23 19:25:23.108164346 +0000
++++ b/rtl/mts_part_history.sv	2026-12-23 19:25:23.116350820 +0000
 @@ -1,6 +1,6 @@
  // Sample history of every channel and the window snapshot for the correlator.
  // A channel's history is clocked only on its own samples and at a firing start, when
@@ -290,8 +290,8 @@ diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
  
  endmodule
 diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
---- a/rtl/mts_part_ingress.sv	2026-12-22 21:04:31.029582425 +0000
-+++ b/rtl/mts_part_ingress.sv	2026-12-22 21:04:31.033401607 +0000
+--- a/rtl/mts_part_ingress.sv	2026-12-23 19:25:23.108238095 +0000
++++ b/rtl/mts_part_ingress.sv	2026-12-23 19:25:23.116548590 +0000
 @@ -1,8 +1,8 @@
  // Sample ingress of the partition. Samples are taken into port registers, where each
  // one gets its channel's range count as its range index and is checked against the
@@ -334,8 +334,8 @@ diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
      ing_range <= head_range;
      ing_data  <= head_data & {24{|(chan_enable & head_select)}};
 diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
---- a/rtl/mts_part_sequencing.sv	2026-12-22 21:04:31.029668437 +0000
-+++ b/rtl/mts_part_sequencing.sv	2026-12-22 21:04:31.033452292 +0000
+--- a/rtl/mts_part_sequencing.sv	2026-12-23 19:25:23.108331559 +0000
++++ b/rtl/mts_part_sequencing.sv	2026-12-23 19:25:23.116852439 +0000
 @@ -1,33 +1,40 @@
  // Firing sequencing, configuration and pipeline stage tracking of the partition.
  // A start opens the firing, and seq_done toggles once every channel has its last
@@ -485,31 +485,9 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
    assign done_event    = firing_open & all_done & ~pipeline_busy;
  
    always_ff @(posedge clk) begin
-diff -ruN a/rtl/mts_release_sync.sv b/rtl/mts_release_sync.sv
---- a/rtl/mts_release_sync.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mts_release_sync.sv	2026-12-22 23:02:22.230907433 +0000
-@@ -0,0 +1,18 @@
-+// Reset synchronizer that releases only once a level from another domain is high
-+module mts_release_sync (
-+  input  logic clk,
-+  input  logic rst_n_async,
-+  input  logic d,
-+  output logic q
-+);
-+
-+  logic [1:0] stage_q;
-+
-+  always_ff @(posedge clk or negedge rst_n_async) begin
-+    if (!rst_n_async) stage_q <= '0;
-+    else              stage_q <= {stage_q[0], d};
-+  end
-+
-+  assign q = stage_q[1];
-+
-+endmodule
 diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
---- a/rtl/mts_top_apb.sv	2026-12-22 21:04:31.029896404 +0000
-+++ b/rtl/mts_top_apb.sv	2026-12-22 21:05:42.565756801 +0000
+--- a/rtl/mts_top_apb.sv	2026-12-23 19:25:23.108545009 +0000
++++ b/rtl/mts_top_apb.sv	2026-12-23 19:25:23.117405043 +0000
 @@ -1,38 +1,41 @@
  // APB slave with the register map. Every access ends in its first access-phase cycle
  // once the APB side is out of reset, and read data and the error response are decoded
@@ -651,8 +629,8 @@ diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
  
    assign apb_rdata = read_value & {32{apb_sel & ~apb_write}};
 diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
---- a/rtl/mts_top_cfg_write.sv	2026-12-22 21:04:31.029937791 +0000
-+++ b/rtl/mts_top_cfg_write.sv	2026-12-22 21:04:31.033787721 +0000
+--- a/rtl/mts_top_cfg_write.sv	2026-12-23 19:25:23.108638594 +0000
++++ b/rtl/mts_top_cfg_write.sv	2026-12-23 19:25:23.117655011 +0000
 @@ -1,26 +1,30 @@
  // Core-side configuration writer. A new snapshot opens every partition's root gate,
  // and once the gates have been open for two cycles it writes the channel enables
@@ -823,9 +801,9 @@ diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
  
  endmodule
 diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
---- a/rtl/mts_top_cfg_xing.sv	2026-12-22 21:04:31.029981333 +0000
-+++ b/rtl/mts_top_cfg_xing.sv	2026-12-22 23:52:44.201084666 +0000
-@@ -1,28 +1,39 @@
+--- a/rtl/mts_top_cfg_xing.sv	2026-12-23 19:28:47.247043930 +0000
++++ b/rtl/mts_top_cfg_xing.sv	2026-12-23 19:35:28.428275585 +0000
+@@ -1,32 +1,40 @@
  // Configuration and command crossing from pclk to clk, each a four-phase handshake.
 -// The APB side holds a snapshot of CTRL and CHAN_EN (or the CMD bits) while its request
 -// is up, and the core side copies it once the synchronized request arrives, then
@@ -836,13 +814,17 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 +// straight from the snapshot, and it acknowledges when the writer has finished. A
 +// snapshot is sent after every write that asks for one, after the APB reset and whenever
  // the core side asks for one. Only the request and acknowledge bits are synchronized.
-+// Only the core reset abandons an exchange, on both sides. The APB reset leaves a request
-+// in flight to finish, so the snapshot under it stays still until it is acknowledged.
+-// The core reset abandons a command exchange on both sides and drops a command that is
+-// still pending when it falls.
++// Only the core reset abandons an exchange, on both sides, and it drops a command that is
++// still pending when it falls. The APB reset leaves a request in flight to finish, so the
++// snapshot under it stays still until it is acknowledged.
 +// core_rst_pclk_n covers the whole core reset on the APB side, and core_rst_n releases
 +// only after the APB side has seen it.
  module mts_top_cfg_xing (
 -  input  logic        pclk,
 -  input  logic        apb_rst_n,
+-  input  logic        core_rst_pclk_n,
 -  input  logic [1:0]  corr_scale,
 -  input  logic [1:0]  readout_shift,
 -  input  logic [31:0] chan_en,
@@ -852,6 +834,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 -  output logic [1:0]  cmd_busy,
 -  input  logic        clk,
 -  input  logic        core_rst_n,
+-  input  logic        cmd_rst_n,
 -  input  logic        cfg_want,
 -  input  logic        cfg_idle,
 -  output logic        cfg_new,
@@ -887,7 +870,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
  );
  
    // synchronizers
-@@ -45,7 +56,7 @@
+@@ -49,7 +57,7 @@
  
    mts_sync u_cfg_ack_sync (
      .clk   (pclk),
@@ -896,14 +879,16 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
      .d     (cfg_ack_q),
      .q     (cfg_ack_sync)
    );
-@@ -66,72 +77,88 @@
+@@ -63,7 +71,7 @@
  
-   mts_sync u_cmd_ack_sync (
-     .clk   (pclk),
--    .rst_n (apb_rst_n),
-+    .rst_n (core_rst_pclk_n),
-     .d     (cmd_ack_q),
-     .q     (cmd_ack_sync)
+   mts_sync u_cmd_req_sync (
+     .clk   (clk),
+-    .rst_n (cmd_rst_n),
++    .rst_n (core_rst_n),
+     .d     (cmd_req_q),
+     .q     (cmd_req_sync)
+   );
+@@ -76,50 +84,65 @@
    );
  
    // configuration, APB side
@@ -988,58 +973,48 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
    // commands, APB side
    logic [1:0] cmd_pending_q;
    logic [1:0] cmd_hold_q;
-   logic       cmd_send;
- 
--  assign cmd_send = apb_rst_n & ~cmd_req_q & ~cmd_ack_sync & (|cmd_pending_q);
-+  assign cmd_send = apb_rst_n & core_rst_pclk_n & ~cmd_req_q & ~cmd_ack_sync
-+                  & (|cmd_pending_q);
+@@ -144,9 +167,9 @@
+   end
  
    always_ff @(posedge pclk) begin
--    if (!apb_rst_n) begin
--      cmd_pending_q <= '0;
--      cmd_req_q     <= 1'b0;
--    end else begin
--      cmd_pending_q <= cmd_written | (cmd_pending_q & {2{~cmd_send}});
--      if (cmd_send)          cmd_req_q <= 1'b1;
--      else if (cmd_ack_sync) cmd_req_q <= 1'b0;
--    end
-+    if (!apb_rst_n) cmd_pending_q <= '0;
-+    else            cmd_pending_q <= cmd_written | (cmd_pending_q & {2{~cmd_send}});
-+  end
-+
-+  always_ff @(posedge pclk) begin
+-    if (!apb_rst_n || !core_rst_pclk_n) cmd_req_q <= 1'b0;
+-    else if (cmd_send)                  cmd_req_q <= 1'b1;
+-    else if (cmd_ack_sync)              cmd_req_q <= 1'b0;
 +    if (!core_rst_pclk_n)  cmd_req_q <= 1'b0;
 +    else if (cmd_send)     cmd_req_q <= 1'b1;
 +    else if (cmd_ack_sync) cmd_req_q <= 1'b0;
    end
  
    always_ff @(posedge pclk) begin
+@@ -161,7 +184,7 @@
+   assign cmd_capture = cmd_req_sync & ~cmd_ack_q;
+ 
+   always_ff @(posedge clk) begin
+-    if (!cmd_rst_n) begin
++    if (!core_rst_n) begin
+       cmd_ack_q   <= 1'b0;
+       cmd_realign <= 1'b0;
+       cmd_clear   <= 1'b0;
 diff -ruN a/rtl/mts_top_reset.sv b/rtl/mts_top_reset.sv
---- a/rtl/mts_top_reset.sv	2026-12-22 21:04:31.030132777 +0000
-+++ b/rtl/mts_top_reset.sv	2026-12-22 23:53:51.629387199 +0000
-@@ -16,7 +16,9 @@
-   output logic       datapath_rst_n,
-   output logic [3:0] collect_rst_n,
+--- a/rtl/mts_top_reset.sv	2026-12-23 19:26:58.305110565 +0000
++++ b/rtl/mts_top_reset.sv	2026-12-23 19:35:18.327506486 +0000
+@@ -18,7 +18,7 @@
    output logic       link_rst_n,
--  output logic       apb_rst_n
-+  output logic       apb_rst_n,
-+  output logic       core_rst_pclk_n,
+   output logic       apb_rst_n,
+   output logic       core_rst_pclk_n,
+-  output logic       cmd_rst_n
 +  output logic       cfg_rst_n
  );
  
    // synchronizers
-@@ -48,6 +50,7 @@
-     .rst_n_sync  (apb_rst_n)
-   );
- 
-+
-   // Core reset pipeline. The datapath stage has a copy for each collector and one for
-   // the link, so that each drives only registers nearby. All copies take the central
-   // stage and release together.
-@@ -71,4 +74,37 @@
+@@ -80,10 +80,13 @@
    assign collect_rst_n  = collect_q;
    assign link_rst_n     = link_q;
  
+-  // The APB side's copy of the core reset is cleared at once by rst_n and released only
+-  // after core_out_n, which rises with the sequencer's stage, so it covers the whole core
+-  // reset however short rst_n is. The core side of the commands stays in reset until it
+-  // has seen the copy released, so it never acts on a request that the APB side drops.
 +  // Only the core reset abandons a configuration or command exchange, and it clears both
 +  // sides of the handshake. The APB side's copy is cleared at once by rst_n and released
 +  // only after core_out_n, which rises with the sequencer's stage, once the reset has
@@ -1047,36 +1022,20 @@ diff -ruN a/rtl/mts_top_reset.sv b/rtl/mts_top_reset.sv
 +  // however short rst_n is, and the APB side never sees an acknowledge from before it.
 +  // The core side stays in reset until it has seen the copy released, so it never acts
 +  // on a request that the APB side then drops.
-+  logic core_out_n;
-+  logic release_q;
-+
-+  mts_release_sync u_core_out_sync (
-+    .clk         (clk),
-+    .rst_n_async (rst_n),
-+    .d           (core_rst_n_sync),
-+    .q           (core_out_n)
-+  );
-+
-+  mts_release_sync u_core_pclk_reset_sync (
-+    .clk         (pclk),
-+    .rst_n_async (rst_n),
-+    .d           (core_out_n),
-+    .q           (core_rst_pclk_n)
-+  );
-+
-+  mts_sync u_core_pclk_release_sync (
-+    .clk   (clk),
-+    .rst_n (seq_q),
-+    .d     (core_rst_pclk_n),
-+    .q     (release_q)
-+  );
-+
+   logic core_out_n;
+   logic release_q;
+ 
+@@ -108,6 +111,6 @@
+     .q     (release_q)
+   );
+ 
+-  assign cmd_rst_n = seq_q & release_q;
 +  assign cfg_rst_n = seq_q & release_q;
-+
+ 
  endmodule
 diff -ruN a/rtl/mts_top_status_xing.sv b/rtl/mts_top_status_xing.sv
---- a/rtl/mts_top_status_xing.sv	2026-12-22 21:04:31.030357008 +0000
-+++ b/rtl/mts_top_status_xing.sv	2026-12-22 23:02:39.446717237 +0000
+--- a/rtl/mts_top_status_xing.sv	2026-12-23 19:25:23.109020629 +0000
++++ b/rtl/mts_top_status_xing.sv	2026-12-23 19:25:23.118323342 +0000
 @@ -1,9 +1,10 @@
  // Status crossing from clk to pclk. The core side takes a snapshot of its status and
  // counters and raises a request, the APB side copies it into its mirror and
@@ -1162,24 +1121,25 @@ diff -ruN a/rtl/mts_top_status_xing.sv b/rtl/mts_top_status_xing.sv
  
  endmodule
 diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
---- a/rtl/troilite_mts.sv	2026-12-22 21:04:31.030403555 +0000
-+++ b/rtl/troilite_mts.sv	2026-12-22 23:02:45.084218898 +0000
-@@ -67,6 +67,8 @@
+--- a/rtl/troilite_mts.sv	2026-12-23 19:34:16.531858873 +0000
++++ b/rtl/troilite_mts.sv	2026-12-23 19:25:23.118551439 +0000
+@@ -66,9 +66,9 @@
+   logic       datapath_rst_n;
    logic [3:0] collect_rst_n;
    logic       link_rst_n;
+-  logic       core_rst_pclk_n;
+-  logic       cmd_rst_n;
    logic       apb_rst_n;
 +  logic       core_rst_pclk_n;
 +  logic       cfg_rst_n;
  
    mts_top_reset u_reset (
      .clk               (clk),
-@@ -80,23 +82,27 @@
-     .datapath_rst_n    (datapath_rst_n),
-     .collect_rst_n     (collect_rst_n),
+@@ -84,23 +84,25 @@
      .link_rst_n        (link_rst_n),
--    .apb_rst_n         (apb_rst_n)
-+    .apb_rst_n         (apb_rst_n),
-+    .core_rst_pclk_n   (core_rst_pclk_n),
+     .apb_rst_n         (apb_rst_n),
+     .core_rst_pclk_n   (core_rst_pclk_n),
+-    .cmd_rst_n         (cmd_rst_n)
 +    .cfg_rst_n         (cfg_rst_n)
    );
  
@@ -1211,7 +1171,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .apb_sel       (apb_sel),
      .apb_enable    (apb_enable),
      .apb_write     (apb_write),
-@@ -108,6 +114,7 @@
+@@ -112,6 +114,7 @@
      .corr_scale    (corr_scale),
      .readout_shift (readout_shift),
      .chan_en       (chan_en),
@@ -1219,7 +1179,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .cfg_written   (cfg_written),
      .cmd_written   (cmd_written),
      .cfg_busy      (cfg_busy),
-@@ -123,33 +130,40 @@
+@@ -127,35 +130,40 @@
    );
  
    // configuration and command crossing
@@ -1245,7 +1205,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
    mts_top_cfg_xing u_cfg_xing (
      .pclk               (pclk),
      .apb_rst_n          (apb_rst_n),
-+    .core_rst_pclk_n    (core_rst_pclk_n),
+     .core_rst_pclk_n    (core_rst_pclk_n),
 +    .scan_en            (scan_en),
      .corr_scale         (corr_scale),
      .readout_shift      (readout_shift),
@@ -1257,6 +1217,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .cmd_busy           (cmd_busy),
      .clk                (clk),
 -    .core_rst_n         (seq_rst_n),
+-    .cmd_rst_n          (cmd_rst_n),
 +    .core_rst_n         (cfg_rst_n),
      .cfg_want           (cfg_want),
      .cfg_idle           (cfg_idle),
@@ -1269,7 +1230,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .cmd_realign        (cmd_realign),
      .cmd_clear          (cmd_clear)
    );
-@@ -167,13 +181,15 @@
+@@ -173,13 +181,15 @@
      .CHANNELS (CHANNELS)
    ) u_cfg_write (
      .clk           (clk),
@@ -1286,7 +1247,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .window        (cfg_window),
      .writing       (cfg_writing),
      .waiting       (cfg_want),
-@@ -240,13 +256,14 @@
+@@ -246,13 +256,14 @@
    mts_top_status_xing #(
      .WIDTH (77)
    ) u_status_xing (
