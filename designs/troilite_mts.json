@@ -66,10 +66,10 @@
       "+test=workload",
       "+test=random_order",
       "+test=link_hold",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=apb_reset",
-      "+test=strobes",
-      "+test=enables",
+      "+test=strobes,cmd_reset",
+      "+test=enables,cmd_clear_reset",
       "+test=scales",
       "+test=order",
       "+test=config_idle",

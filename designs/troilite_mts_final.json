@@ -67,12 +67,12 @@
       "+test=workload",
       "+test=random_order",
       "+test=link_hold",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=apb_reset,apb_reset_xing",
-      "+test=strobes",
+      "+test=strobes,cmd_reset",
       "+test=enables,cfg_race",
       "+test=scales",
-      "+test=order",
+      "+test=order,cmd_clear_reset",
       "+test=config_idle",
       "+test=coef",
       "+test=coef_commit"

@@ -218,7 +218,7 @@ package mts_ref_pkg;
       int r = k / 16;
       int t = (k / 4) % 4;
       int p = k % 4;
-      logic [255:0] b;
+      logic [255:0] b = '0;
       for (int c = 0; c < n_channels; c++) b[32 * c +: 32] = word[p][c][t][r];
       return b;
     endfunction

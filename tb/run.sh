@@ -3,9 +3,16 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-build=${TB_BUILD:-$root/build/tb}
 period_ns=0.8888
-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing)
+
+# TB_CHANNELS=6 builds the design with six channels per partition, from a copy of the package
+channels=${TB_CHANNELS:-8}
+if [ "$channels" = 8 ]; then
+  build=${TB_BUILD:-$root/build/tb}
+else
+  build=${TB_BUILD:-$root/build/tb_$channels}
+fi
+tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset)
 bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
 
 # design sources: TB_DUT_FILES overrides, packages go first
@@ -19,7 +26,13 @@ design_files() {
     echo "run.sh: rtl/troilite_mts.sv and rtl/mts_part.sv are needed" >&2
     return 1
   fi
-  printf '%s\n' "${rtl[@]}" | grep '_pkg\.sv$'
+  if [ "$channels" = 8 ]; then
+    printf '%s\n' "${rtl[@]}" | grep '_pkg\.sv$'
+  else
+    sed "s/localparam int CHANNELS = [0-9]*;/localparam int CHANNELS = $channels;/" "$root/rtl/mts_config_pkg.sv" \
+      > "$build/mts_config_pkg.sv"
+    printf '%s\n' "${rtl[@]}" | grep '_pkg\.sv$' | sed "s#^$root/rtl/mts_config_pkg\.sv\$#$build/mts_config_pkg.sv#"
+  fi
   printf '%s\n' "${rtl[@]}" | grep -v '_pkg\.sv$'
   ls "$root"/sim/models/*.sv 2>/dev/null
   return 0
@@ -45,7 +58,7 @@ if [ "${1:-}" = "--four-state" ]; then
   printf '%s\n' $files "${bench_files[@]}" > "$list"
   cd "$root" || exit 1
   start=$(date +%s.%N)
-  $sim -f "$list" --top troilite_mts_tb "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  $sim -f "$list" --top troilite_mts_tb "+test=$test" "+period_ns=$period_ns" "+channels=$channels" > "$log" 2>&1
   rc=$?
   secs=$(echo "$(date +%s.%N) - $start" | bc)
   grep -E '^(BENCH|FIGURE|INFO)' "$log" | tail -n 30
@@ -76,7 +89,7 @@ total=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
   start=$(date +%s.%N)
-  timeout 120 "$obj/Vtroilite_mts_tb" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 "$obj/Vtroilite_mts_tb" "+test=$test" "+period_ns=$period_ns" "+channels=$channels" > "$log" 2>&1
   rc=$?
   secs=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $secs" | bc)

@@ -108,6 +108,7 @@ module troilite_mts_tb;
     string  tests [$];
     int     seed = 1;
     real    period_ns = 0.8888;
+    int     channels = CHANNELS;   // as the design was built, 6 or 8
     mts_rng rng;
     int     errors = 0;
 
@@ -254,6 +255,11 @@ module troilite_mts_tb;
         fail($sformatf("stream %0d took a sample while rst_n was low", p));
         return;
       end
+      if (reset_watch && cyc <= stray_until_cyc) begin
+        fail($sformatf("stream %0d took a sample at edge %0d after the core reset, with no firing open", p,
+                       core_edge + 1));
+        return;
+      end
       if (!s_busy[p] || s_gap[p] != 0) begin
         fail($sformatf("stream %0d transfer without an offered sample", p));
         return;
@@ -296,7 +302,7 @@ module troilite_mts_tb;
 
     // every channel of the stream, enabled or not, has its 256 samples
     function bit stream_full(int fseq, int p);
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         int chan_key = (fseq * 4 + p) * 8 + c;
         if (!chan_taken.exists(chan_key) || chan_taken[chan_key] < RANGES) return 0;
       end
@@ -399,6 +405,11 @@ module troilite_mts_tb;
       logic [255:0] want;
       if (rst_n !== 1'b1) begin
         fail("beat taken while rst_n was low");
+        return;
+      end
+      if (reset_watch && fires_issued < 4) begin
+        fail($sformatf("beat taken at edge %0d after the core reset, before a new firing 3 (data %h)", core_edge + 1,
+                       bf_data[63:0]));
         return;
       end
       if (exp_frames.size() == 0) begin
@@ -774,6 +785,7 @@ module troilite_mts_tb;
 
     function mts_frame new_frame(string name, int corr_scale, int readout_shift, logic [31:0] enables);
       mts_frame fr = new(name);
+      fr.n_channels = channels;
       fr.corr_scale = corr_scale;
       fr.readout_shift = readout_shift;
       fr.chan_en = enables;
@@ -2113,6 +2125,288 @@ module troilite_mts_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // core resets against open firings, the link and commands
+
+    // The module places these resets: a pulse offset_ns after a clk edge,
+    // or a fall delay_ns after the pclk edge that ends an APB write.
+    bit     pulse_armed = 0;
+    bit     pulse_on_beat = 0;
+    real    pulse_offset_ns = 0.0;
+    real    pulse_width_ns = 0.0;
+    bit     fall_armed = 0;
+    real    fall_delay_ns = 0.0;
+
+    // From a fall of rst_n no sample may be taken until a new strobe can
+    // have opened a firing, and no beat until a new firing 3.
+    bit     reset_watch = 0;
+    longint stray_until_cyc = 0;
+
+    // At the fall the frame in progress is given up, and the streams
+    // present the next frame's firing 0 from then on.
+    function void restart_streams(mts_frame next);
+      core_assert_ns = $realtime;
+      forget_core_state();
+      begin_frame(next);
+      queue_firing(next, 0, $realtime);
+      reset_watch = 1;
+      stray_until_cyc = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    // rst_n low for width_ns from offset_ns after the next clk edge, and
+    // with on_beat only after an edge that leaves bf_valid high
+    task core_pulse(real offset_ns, real width_ns, bit on_beat, mts_frame next);
+      pulse_offset_ns = offset_ns;
+      pulse_width_ns = width_ns;
+      pulse_on_beat = on_beat;
+      pulse_armed = 1;
+      @(negedge rst_n);
+      restart_streams(next);
+      @(posedge rst_n);
+      core_release_ns = $realtime;
+      core_edge = 0;
+    endtask
+
+    // CMD write, then rst_n low for four clk cycles from delay_ns after the
+    // pclk edge that ends the write
+    task cmd_then_reset(logic [31:0] command, real delay_ns, mts_frame next);
+      fall_delay_ns = delay_ns;
+      fall_armed = 1;
+      apb_wr(A_CMD, command);
+      while (rst_n !== 1'b0) @(rst_n);
+      restart_streams(next);
+      ticks(3);
+      core_reset_release();
+    endtask
+
+    // strobe at edge n after the release of rst_n
+    task strobe_at_edge(int n, bit opens, string what);
+      while (core_edge < n - 1) tick();
+      if (core_edge != n - 1) fail($sformatf("%s: strobe placed at edge %0d", what, core_edge + 1));
+      strobe(opens, 0, what);
+      if (opens) stray_until_cyc = strobe_cyc + 3;
+    endtask
+
+    // every stream has taken a sample of firing fseq by limit_ns
+    task wait_opened(int fseq, real limit_ns, output bit opened);
+      opened = 0;
+      while (!opened && $realtime < limit_ns) begin
+        tick();
+        opened = taken(fseq, 0) > 0 && taken(fseq, 1) > 0 && taken(fseq, 2) > 0 && taken(fseq, 3) > 0;
+      end
+    endtask
+
+    // strobe firings 1 to last of a frame, each once the one before is taken
+    task run_firings(mts_frame fr, int last);
+      for (int f = 1; f <= last; f++) begin
+        wait_firing_taken(fr.fseq0 + f - 1, 20000.0);
+        wait_ns(300.0);
+        fire_firing(fr, f, 1, 1);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+
+    // Pulses of 300 ps with no clk edge inside, 300 ps across one edge, and
+    // one cycle and 300 ps across two. Each shape meets an open firing (a)
+    // and a read-out with bf_ready high (b). Every frame after a pulse
+    // starts with a strobe at edge 5 and has its whole firing 0.
+    task test_short_reset();
+      logic [31:0] en = 32'hFF7F_FEFF;
+      string       shape [3] = '{"no clk edge", "one clk edge", "two clk edges"};
+      real         offset [3] = '{0.3, 0.7, 0.7};
+      real         width [3];
+      mts_frame    fr [7];
+      bit          opened;
+
+      width = '{0.3, 0.3, period_ns + 0.3};
+      set_config(1, 2, en);
+      for (int i = 0; i < 7; i++) fr[i] = random_frame($sformatf("short reset frame %0d", i), 1, 2, en, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      begin_frame(fr[0]);
+      fire_firing(fr[0], 0, 1, 1);
+      for (int s = 0; s < 3; s++) begin
+        mts_frame cut = fr[2 * s];
+        mts_frame read = fr[2 * s + 1];
+        string    what;
+
+        // a) firing s of the frame open, every stream offering samples
+        run_firings(cut, s);
+        wait_taken(cut.fseq0 + s, 0, 300, 10000.0);
+        apb_expect(A_ERR_ORDER, 32'h0, $sformatf("%s before the pulse", cut.name));
+        core_pulse(offset[s], width[s], 0, read);
+        what = $sformatf("pulse with %s in firing %0d", shape[s], s);
+        note($sformatf("%s: rst_n low from %0.3f to %0.3f ns", what, core_assert_ns, core_release_ns));
+        strobe_at_edge(5, 1, $sformatf("strobe at edge 5 after the %s", what));
+        read.strobe_ns[0] = $realtime;
+        wait_opened(read.fseq0, core_release_ns + 2050.0, opened);
+        if (!opened) fatal($sformatf("no firing opened within 2 us of the %s", what));
+
+        // b) the next frame in its read-out, bf_valid high
+        run_firings(read, 3);
+        wait_beats(200, 20000.0);
+        apb_expect(A_ERR_ORDER, 32'h0, $sformatf("%s before the pulse", read.name));
+        core_pulse(offset[s], width[s], 1, fr[2 * s + 2]);
+        what = $sformatf("pulse with %s in the read-out", shape[s]);
+        note($sformatf("%s: rst_n low from %0.3f to %0.3f ns", what, core_assert_ns, core_release_ns));
+        strobe_at_edge(5, 1, $sformatf("strobe at edge 5 after the %s", what));
+        fr[2 * s + 2].strobe_ns[0] = $realtime;
+        wait_opened(fr[2 * s + 2].fseq0, core_release_ns + 2050.0, opened);
+        if (!opened) fatal($sformatf("no firing opened within 2 us of the %s", what));
+      end
+
+      run_frame(fr[6], 300.0, 1, 1);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors after the pulses");
+      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors after the pulses");
+      status_expect(1, 0, 0, 1, "one frame after the last pulse", 0, 0);
+      reset_watch = 0;
+    endtask
+
+    // One REALIGN written delay_ns before rst_n falls. The strobe at edge n
+    // after the release is held until the exchange ends, and then opens
+    // firing 0 of fr. With whole the frame runs to its last beat, otherwise
+    // until firing 0 has closed.
+    task cmd_reset_case(real delay_ns, int n, mts_frame fr, bit whole);
+      string what = $sformatf("REALIGN %0.1f ns before the core reset, strobe at edge %0d", delay_ns, n);
+      bit    opened;
+      logic [31:0] st;
+
+      cmd_then_reset(32'h0000_0001, delay_ns, fr);
+      strobe_at_edge(n, 1, what);
+      fr.strobe_ns[0] = $realtime;
+      wait_opened(fr.fseq0, core_release_ns + 2050.0, opened);
+      if (!opened) begin
+        apb_rd(A_STATUS, st);
+        fail($sformatf("%s: no stream took a sample within 2 us of the release (STATUS %h)", what, st));
+        return;
+      end
+      wait_ns(1100.0);
+      status_expect(1, 1, 0, 0, $sformatf("%s, in the firing", what), 0);
+
+      if (whole) begin
+        run_frame(fr, 300.0, 1, 1);
+        wait_ns(1100.0);
+        apb_expect(A_ERR_ORDER, 32'h0, $sformatf("%s: no order errors", what));
+        apb_expect(A_ERR_STROBE, 32'h0, $sformatf("%s: no strobe errors", what));
+        status_expect(1, 0, 0, 1, $sformatf("%s, after the frame", what), 0, 0);
+      end else begin
+        wait_firing_taken(fr.fseq0, 20000.0);
+        wait_ns(1100.0);
+        apb_expect(A_ERR_STROBE, 32'h0, $sformatf("%s: the held strobe is not counted", what));
+        status_expect(1, 0, 0, 0, $sformatf("%s, after firing 0", what), 1, 0);
+      end
+    endtask
+
+    real cmd_reset_delays [$] = '{0.0, 6.0, 13.0, 20.0, 27.0};
+
+    task test_cmd_reset();
+      logic [31:0] en = 32'hBFFD_FF7F;
+      mts_frame    fr;
+      mts_frame    whole;
+      mts_frame    after;
+      bit          opened;
+      logic [31:0] v;
+
+      set_config(2, 1, en);
+      fr = random_frame("frame after REALIGN and a core reset", 2, 1, en, 0, 0);
+      whole = random_frame("whole frame after REALIGN and a core reset", 2, 1, en, 0, 0);
+      after = random_frame("frame after REALIGN in a core reset", 2, 1, en, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+
+      // a command in flight as rst_n falls is dropped
+      cmd_reset_case(1.0, 6, whole, 1);
+      cmd_reset_case(1.0, 5, fr, 0);
+      cmd_reset_case(1.0, 10, fr, 0);
+      foreach (cmd_reset_delays[i]) cmd_reset_case(cmd_reset_delays[i], 6, fr, 0);
+
+      // A REALIGN written while rst_n is low is carried out after the reset.
+      // It clears the strobe held for the exchange, or meets firing 0, which
+      // runs on and leaves firing 0 as the next.
+      core_reset_assert();
+      restart_streams(after);
+      apb_wr(A_CMD, 32'h0000_0001);
+      apb_rd(A_CMD, v);
+      if (v[0] !== 1'b1) fail($sformatf("CMD reads %h after a REALIGN written in the core reset", v));
+      core_reset_release();
+      strobe_at_edge(5, 1, "strobe at edge 5 after REALIGN in the core reset");
+      after.strobe_ns[0] = $realtime;
+      wait_opened(after.fseq0, core_release_ns + 2050.0, opened);
+      if (opened) begin
+        wait_firing_taken(after.fseq0, 20000.0);
+        wait_ns(1100.0);
+        status_expect(1, 0, 0, 0, "REALIGN in the core reset met firing 0", 0, 0);
+        note("REALIGN written in the core reset met firing 0");
+        forget_core_state();
+        play_frame(fr, 300.0, 1);
+      end else begin
+        status_expect(1, 0, 0, 0, "REALIGN in the core reset cleared the held strobe", 0, 0);
+        note("REALIGN written in the core reset cleared the held strobe");
+        fires_issued = 0;
+        opening_strobe_cyc.delete();
+        strobe(1, 1, "strobe after REALIGN in the core reset");
+        stray_until_cyc = strobe_cyc + 3;
+        after.strobe_ns[0] = $realtime;
+        run_frame(after, 300.0, 1, 1);
+      end
+      cmd_wait_done("REALIGN written in the core reset", 2'b01);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors after REALIGN in the core reset");
+      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors after REALIGN in the core reset");
+      status_expect(1, 0, 0, 1, "one frame after REALIGN in the core reset", 0, 0);
+      reset_watch = 0;
+    endtask
+
+    // CLEAR_ERR written 1 ns before the core reset, then strobes at edges 5
+    // and 7. The first is held for the exchange, the second meets it and is
+    // dropped with it, which counts in DROPPED and unaligns the sequencer.
+    // The dropped CLEAR_ERR must leave that count.
+    task test_cmd_clear_reset();
+      mts_frame    fr;
+      logic [31:0] v;
+      logic [31:0] st;
+
+      fr = random_frame("frame after CLEAR_ERR and a core reset", 3, 0, 32'hFFFF_FFFF, 0, 0);
+      wait_until_ns(core_release_ns + 2000.0);
+
+      cmd_then_reset(32'h0000_0002, 1.0, fr);
+      strobe_at_edge(5, 0, "strobe at edge 5 after CLEAR_ERR and a core reset");
+      strobe_at_edge(7, 0, "strobe at edge 7 after CLEAR_ERR and a core reset");
+
+      // copies until 1 us after the latest end of the exchange
+      wait_until_ns(core_release_ns + 1100.0);
+      while ($realtime < core_release_ns + 3200.0) begin
+        apb_rd(A_ERR_STROBE, v);
+        apb_rd(A_STATUS, st);
+        if (v !== 32'h0001_0000 || {st[4], st[1:0]} !== 3'b000 || st[15:8] !== 8'h00) begin
+          fail($sformatf("ERR_STROBE reads %h and STATUS %h after the strobes at edges 5 and 7, want DROPPED 1, ALIGNED 0",
+                         v, st));
+          break;
+        end
+      end
+      apb_rd(A_CMD, v);
+      if (v[1:0] !== 2'b00) fail($sformatf("CMD reads %h after the core reset", v));
+
+      // realign, clear and run the frame that the streams offer
+      apb_wr(A_CMD, 32'h0000_0001);
+      cmd_wait_done("REALIGN after the dropped strobe", 2'b01);
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, 0, "realigned after the dropped strobe", 0, 0);
+      apb_expect(A_ERR_STROBE, 32'h0001_0000, "REALIGN keeps DROPPED");
+      apb_wr(A_CMD, 32'h0000_0002);
+      cmd_wait_done("CLEAR_ERR after the dropped strobe", 2'b10);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0001_0000, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
+      strobe(1, 1, "strobe after REALIGN");
+      stray_until_cyc = strobe_cyc + 3;
+      fr.strobe_ns[0] = $realtime;
+      run_frame(fr, 300.0, 1, 1);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors in the frame");
+      status_expect(1, 0, 0, 1, "one frame after the core reset", 0, 0);
+      reset_watch = 0;
+    endtask
+
+    // ---------------------------------------------------------------------
 
     task run();
       build_codes();
@@ -2131,6 +2425,9 @@ module troilite_mts_tb;
           "config_idle":  test_config_idle();
           "cfg_race":     test_cfg_race();
           "apb_reset_xing": test_apb_reset_xing();
+          "short_reset":  test_short_reset();
+          "cmd_reset":    test_cmd_reset();
+          "cmd_clear_reset": test_cmd_clear_reset();
           default:        fail($sformatf("unknown test %s", tests[i]));
         endcase
       ticks(10);
@@ -2150,6 +2447,7 @@ module troilite_mts_tb;
     void'($value$plusargs("test=%s", bench.test_name));
     void'($value$plusargs("seed=%d", bench.seed));
     void'($value$plusargs("period_ns=%f", bench.period_ns));
+    void'($value$plusargs("channels=%d", bench.channels));
     bench.rng = new(bench.seed);
     bench.parse_tests();
     fork
@@ -2230,6 +2528,33 @@ module troilite_mts_tb;
       if (bench.o_preset_n === 1'b0 && preset_n !== 1'b0) preset_n = 1'b0;
       #(1.4);
       if (bench.o_preset_n === 1'b1 && preset_n !== 1'b1) preset_n = 1'b1;
+    end
+  end
+
+  // Finer core resets: a pulse offset after a clk edge (with pulse_on_beat,
+  // only while bf_valid is high), or a fall a set time after the pclk edge
+  // that ends an APB write. o_rst_n follows, so that the drive above leaves
+  // rst_n alone.
+  always @(posedge clk) begin
+    if (bench != null && bench.pulse_armed) begin
+      #(bench.pulse_offset_ns);
+      if (!bench.pulse_on_beat || bf_valid === 1'b1) begin
+        bench.pulse_armed = 0;
+        bench.o_rst_n = 1'b0;
+        rst_n = 1'b0;
+        #(bench.pulse_width_ns);
+        bench.o_rst_n = 1'b1;
+        rst_n = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (bench != null && bench.fall_armed && apb_sel && apb_enable && apb_write && apb_ready === 1'b1) begin
+      bench.fall_armed = 0;
+      #(bench.fall_delay_ns);
+      bench.o_rst_n = 1'b0;
+      rst_n = 1'b0;
     end
   end
 

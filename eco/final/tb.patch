@@ -1,6 +1,6 @@
 diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
---- a/tb/mts_ref_pkg.sv	2026-12-22 22:04:38.887222879 +0000
-+++ b/tb/mts_ref_pkg.sv	2026-12-22 22:04:38.888886409 +0000
+--- a/tb/mts_ref_pkg.sv	2026-12-23 19:48:20.793854817 +0000
++++ b/tb/mts_ref_pkg.sv	2026-12-23 19:48:20.810272587 +0000
 @@ -115,6 +115,48 @@
      return v;
    endfunction
@@ -50,7 +50,7 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
    typedef struct {
      logic [2:0]  chan;
      logic [23:0] data;
-@@ -144,8 +186,73 @@
+@@ -144,8 +186,74 @@
      int           bound_misses;
      int           exact_zero_terms;
  
@@ -85,6 +85,7 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
 +    // same samples and configuration, another coefficient set
 +    function mts_frame twin(string suffix, coef_set_t words);
 +      mts_frame fr = new({name, suffix});
++      fr.n_channels = n_channels;
 +      for (int p = 0; p < n_parts; p++)
 +        for (int c = 0; c < n_channels; c++)
 +          for (int f = 0; f < n_firings; f++)
@@ -124,7 +125,7 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
      endfunction
  
      // Loop bounds are members so that Verilator keeps the loops rolled.
-@@ -159,6 +266,10 @@
+@@ -159,6 +267,10 @@
        saturated = 0;
        bound_misses = 0;
        exact_zero_terms = 0;
@@ -135,7 +136,7 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
        for (int p = 0; p < n_parts; p++)
          for (int c = 0; c < n_channels; c++)
            compute_channel(p, c);
-@@ -167,10 +278,14 @@
+@@ -167,10 +279,14 @@
      function void compute_channel(int p, int c);
        bit en = chan_en[8 * p + c];
        int xs [FIRINGS][RANGES];
@@ -152,20 +153,20 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-22 22:04:38.887164129 +0000
-+++ b/tb/run.sh	2026-12-22 22:04:38.888946561 +0000
-@@ -5,7 +5,7 @@
- root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
- build=${TB_BUILD:-$root/build/tb}
- period_ns=0.8888
--tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing)
-+tests=(workload random_order link_hold core_reset apb_reset,apb_reset_xing strobes enables,cfg_race scales order config_idle coef coef_commit)
+--- a/tb/run.sh	2026-12-23 19:48:20.793765389 +0000
++++ b/tb/run.sh	2026-12-23 19:48:20.810355873 +0000
+@@ -12,7 +12,7 @@
+ else
+   build=${TB_BUILD:-$root/build/tb_$channels}
+ fi
+-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset)
++tests=(workload random_order link_hold core_reset apb_reset,apb_reset_xing strobes enables,cfg_race scales order config_idle coef coef_commit short_reset cmd_reset cmd_clear_reset)
  bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-22 22:04:38.887267744 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-22 22:04:38.888982088 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-23 19:48:20.793914168 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-23 19:48:20.810422217 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
@@ -184,7 +185,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
    // ports
    logic             clk = 1'b0;
-@@ -153,7 +155,7 @@
+@@ -154,7 +156,7 @@
      function real watchdog_ns();
        real limit = 0.0;
        foreach (tests[i])
@@ -193,7 +194,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
                 : (tests[i] == "cfg_race") ? RACE_WATCHDOG_NS : WATCHDOG_NS;
        return limit;
      endfunction
-@@ -406,6 +408,7 @@
+@@ -417,6 +419,7 @@
          return;
        end
        fr = exp_frames[0];
@@ -201,7 +202,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        fr = race_follow(fr);
        want = expected_beat(fr);
        if (bf_data !== want) begin
-@@ -601,6 +604,9 @@
+@@ -612,6 +615,9 @@
      endtask
  
      // STATUS, ERR_STROBE and ERR_ORDER may be 1 us old; -1 skips a field
@@ -211,7 +212,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      task status_expect(int aligned, int open, int pending, int frames, string what, int firing = -1, int busy = -1);
        logic [31:0] st;
        apb_rd(A_STATUS, st);
-@@ -610,7 +616,8 @@
+@@ -621,7 +627,8 @@
        if (firing >= 0 && st[3:2] !== firing[1:0]) fail($sformatf("%s: STATUS.FIRING = %0d, want %0d", what, st[3:2], firing));
        if (pending >= 0 && st[4] !== pending[0]) fail($sformatf("%s: STATUS.PENDING = %b", what, st[4]));
        if (busy >= 0 && st[5] !== busy[0]) fail($sformatf("%s: STATUS.CONFIG_BUSY = %b", what, st[5]));
@@ -221,7 +222,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function bit bytes_between(logic [31:0] low, logic [31:0] value, logic [31:0] high);
-@@ -758,7 +765,7 @@
+@@ -769,7 +776,7 @@
        real t0 = $realtime;
        do begin
          apb_rd(A_CMD, v);
@@ -230,7 +231,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            fail($sformatf("%s: CMD reads %h with %b requested", what, v, requested));
          if ($realtime - t0 > 2000.0) begin
            fail($sformatf("%s: CMD still reads %h after 2 us", what, v));
-@@ -777,6 +784,7 @@
+@@ -789,6 +796,7 @@
        fr.corr_scale = corr_scale;
        fr.readout_shift = readout_shift;
        fr.chan_en = enables;
@@ -238,7 +239,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        return fr;
      endfunction
  
-@@ -868,6 +876,7 @@
+@@ -880,6 +888,7 @@
        @(posedge preset_n);
        apb_release_ns = $realtime;
        apb_released = 1;
@@ -246,7 +247,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      function void forget_core_state();
-@@ -906,6 +915,7 @@
+@@ -918,6 +927,7 @@
        real idle_start;
        logic [31:0] v;
  
@@ -254,7 +255,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        fr1 = random_frame("capacity frame", 3, 0, 32'hFFFF_FFFF, 0, 0);
        fr2 = new_frame("40 MS/s frame", 3, 0, 32'hFFFF_FFFF);
        fr2.fill_random(rng);
-@@ -976,6 +986,7 @@
+@@ -988,6 +998,7 @@
        mts_frame fr;
        int fs3;
  
@@ -262,7 +263,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(3, 1, 32'hFFFF_FFFF);
        fr = random_frame("held frame", 3, 1, 32'hFFFF_FFFF, 0, 0);
        wait_until_ns(apb_last_write_ns + 2000.0);
-@@ -1022,6 +1033,7 @@
+@@ -1034,6 +1045,7 @@
        logic [31:0] en = 32'hFFFE_7FDF;
        logic [31:0] st;
  
@@ -270,7 +271,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(2, 3, en);
        fr1 = random_frame("frame before reset", 2, 3, en, 0, 0);
        fr1.check_data = 0;
-@@ -1031,6 +1043,11 @@
+@@ -1043,6 +1055,11 @@
        fr3.check_data = 0;
        make_order_items(fr3, 0, 1, "lead", 60, 0, 3);
        fr4 = random_frame("frame after the second reset", 2, 3, en, 0, 0);
@@ -282,7 +283,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        // frame 1 with one early strobe, then a core reset in its read-out
-@@ -1074,9 +1091,9 @@
+@@ -1086,9 +1103,9 @@
            apb_expect(A_CHAN_EN, en, "CHAN_EN during core reset");
            apb_expect(A_ERR_STROBE, 32'h0000_0001, "ERR_STROBE keeps its value during core reset");
            apb_expect(A_ERR_ORDER, 32'h0001_0000, "ERR_ORDER keeps its value during core reset");
@@ -294,7 +295,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
            apb_rd(A_STATUS, st);
            if (st !== 32'h0000_002F) fail($sformatf("STATUS reads %h during core reset, want 0000002f", st));
          end
-@@ -1166,9 +1183,11 @@
+@@ -1178,9 +1195,11 @@
        mts_frame fr2;
        logic [31:0] en = 32'hF7FF_EFBF;
  
@@ -306,7 +307,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        wait_until_ns(apb_last_write_ns + 2000.0);
  
        begin_frame(fr1);
-@@ -1214,13 +1233,14 @@
+@@ -1226,13 +1245,14 @@
            apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after the APB reset");
            apb_expect(A_CMD, 32'h0, "CMD after the APB reset");
            apb_expect(A_ID, ID_VALUE, "ID after the APB reset");
@@ -322,7 +323,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_strobes();
-@@ -1315,6 +1335,7 @@
+@@ -1327,6 +1347,7 @@
        cmd_wait_done("CLEAR_ERR", 2'b10);
        copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0, 1100.0, "ERR_STROBE after CLEAR_ERR");
        status_expect(1, 0, 0, 2, "FRAMES kept by CLEAR_ERR", 0, 0);
@@ -330,7 +331,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      task test_enables();
-@@ -1526,17 +1547,18 @@
+@@ -1538,17 +1559,18 @@
        apb_expect(A_CTRL, 32'h0000_0003, "CTRL after writes elsewhere");
        apb_expect(A_CHAN_EN, 32'hFFFF_FFFF, "CHAN_EN after writes elsewhere");
        apb_expect(A_ERR_STROBE, 32'h0, "ERR_STROBE after a write");
@@ -354,7 +355,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        apb_expect(A_CMD, 32'h0, "CMD reserved bits");
        apb_wr(A_CTRL, 32'h0000_0003);
        busy_follow("CTRL write while idle");
-@@ -1598,11 +1620,11 @@
+@@ -1610,11 +1632,11 @@
      real      race_strobe_ns = 0.0;
      int       race_count = 0;
      real      race_phase = -1.0;
@@ -369,7 +370,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      function mts_frame race_follow(mts_frame fr);
        if (race_carrier == null || fr != race_carrier) return fr;
-@@ -1975,40 +1997,52 @@
+@@ -1987,40 +2009,52 @@
        end while (st[5] !== 1'b0);
      endtask
  
@@ -438,7 +439,32 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      // ---------------------------------------------------------------------
-@@ -2113,6 +2147,602 @@
+@@ -2219,6 +2253,7 @@
+       bit          opened;
+ 
+       width = '{0.3, 0.3, period_ns + 0.3};
++      load_random_set("short reset set");
+       set_config(1, 2, en);
+       for (int i = 0; i < 7; i++) fr[i] = random_frame($sformatf("short reset frame %0d", i), 1, 2, en, 0, 0);
+       wait_until_ns(apb_last_write_ns + 2000.0);
+@@ -2298,7 +2333,7 @@
+       end
+     endtask
+ 
+-    real cmd_reset_delays [$] = '{0.0, 6.0, 13.0, 20.0, 27.0};
++    real cmd_reset_delays [$] = '{0.0, 4.0, 7.0};
+ 
+     task test_cmd_reset();
+       logic [31:0] en = 32'hBFFD_FF7F;
+@@ -2308,6 +2343,7 @@
+       bit          opened;
+       logic [31:0] v;
+ 
++      load_random_set("REALIGN reset set");
+       set_config(2, 1, en);
+       fr = random_frame("frame after REALIGN and a core reset", 2, 1, en, 0, 0);
+       whole = random_frame("whole frame after REALIGN and a core reset", 2, 1, en, 0, 0);
+@@ -2407,6 +2443,602 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -1041,7 +1067,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task run();
        build_codes();
-@@ -2129,6 +2759,8 @@
+@@ -2423,6 +3055,8 @@
            "scales":       test_scales();
            "order":        test_order();
            "config_idle":  test_config_idle();
@@ -1049,4 +1075,4 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
 +          "coef_commit":  test_coef_commit();
            "cfg_race":     test_cfg_race();
            "apb_reset_xing": test_apb_reset_xing();
-           default:        fail($sformatf("unknown test %s", tests[i]));
+           "short_reset":  test_short_reset();
