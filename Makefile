@@ -412,25 +412,19 @@ TOP_LOGS := $(TOP_BUILD)/logs/asap7/troilite_mts/base
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_FINAL := $(TOP_BUILD)/final
-# The base top's flow builds release 1.0's layout, from which release 1.1's ECO starts, so it
-# reads release 1.0's RTL: a copy of the sources with eco/release-1.0's patch applied.
-ifeq ($(REVISION),base)
-RELEASE10_SRC := $(BUILD)/release-1.0/src
-TOP_SOURCES := $(patsubst rtl/%,$(RELEASE10_SRC)/rtl/%,$(RTL))
-TOP_SOURCES_READY := $(RELEASE10_SRC)/patched
-else
 TOP_SOURCES := $(RTL)
-TOP_SOURCES_READY :=
-endif
-TOP_MACROS := $(PART_VIEWS)/mts_part.lef $(PART_VIEWS)/mts_part_slow.lib $(PART_VIEWS)/mts_part_fast.lib
-TOP_MACRO_LEFS := $(ASAP7_LEF)/fakeram7_64x256.lef $(PART_VIEWS)/mts_part.lef
+# The top is laid out against the partition's views from the sign-off's extraction, which its
+# sign-off reads too.
+TOP_PART_VIEWS := $(PART_SIGNOFF_VIEWS)
+TOP_MACROS := $(TOP_PART_VIEWS)/mts_part.lef $(TOP_PART_VIEWS)/mts_part_slow.lib $(TOP_PART_VIEWS)/mts_part_fast.lib
+TOP_MACRO_LEFS := $(ASAP7_LEF)/fakeram7_64x256.lef $(TOP_PART_VIEWS)/mts_part.lef
 export TOP_BUILD
 
 include tools/top.mk
 
 # The stock flow for the top, with the settings of the tools' own: $(1) targets and settings
 define top_orfs
-	$(call orfs,troilite_mts,$(TOP_TOOL_SETTINGS) $(1))
+	$(call orfs,troilite_mts,PART_VIEWS=$(TOP_PART_VIEWS) $(TOP_TOOL_SETTINGS) $(1))
 endef
 
 # Inputs of each stage beside the database before it
@@ -482,13 +476,13 @@ final-top: $(TOP_REPORTS)/final_timing.txt
 # final-part make them, and no target here rebuilds the partition.
 
 # Synthesis, with the partitions as black boxes
-$(TOP_STAMPS)/synth: FORCE $(TOP_SOURCES_READY)
-	$(call stamp,$(TOP_SOURCES) tools/synth.tcl constraints/troilite_mts.sdc $(PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
+$(TOP_STAMPS)/synth: FORCE
+	$(call stamp,$(TOP_SOURCES) tools/synth.tcl constraints/troilite_mts.sdc $(TOP_PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
 
 $(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) BLACKBOXES=mts_part \
-	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_VIEWS)/mts_part_slow.lib" \
+	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(TOP_PART_VIEWS)/mts_part_slow.lib" \
 	    $(SYNTH_CMD) troilite_mts $(@D) constraints/troilite_mts.sdc $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(@D)/synth.log
@@ -601,108 +595,26 @@ $(TOP_REPORTS)/final_timing.txt: $(TOP_FINAL)/troilite_mts.def $(TOP_REPORTS)/6_
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/troilite_mts.def
 	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
 
-# Release 1.1 of the base top: a functional ECO on release 1.0's routed database. The RTL of
-# rtl/ is resynthesised for the sign-off's equivalence check, and the ECO stage adds the
-# change to the layout with every cell of release 1.0 in its place. Its results are the
-# stock flow's variant eco.
-ifeq ($(REVISION),base)
-ECO_BUILD := $(TOP_BUILD)/eco
-ECO_RESULTS := $(TOP_BUILD)/results/asap7/troilite_mts/eco
-ECO_LOGS := $(TOP_BUILD)/logs/asap7/troilite_mts/eco
-ECO_REPORTS := $(ECO_BUILD)/reports
-ECO_FINAL := $(ECO_BUILD)/final
-ECO_FLOW := $(TOP_SETUP) flow/troilite_mts/eco_release_1_1.tcl flow/troilite_mts/grt.tcl
-
-define eco_orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/troilite_mts/config.mk WORK_HOME=$(TOP_BUILD) \
-	    FLOW_VARIANT=eco $(ORFS_TOOLS) NUM_CORES=$(NUM_CORES) \
-	    DONT_USE_CELLS='$(DONT_USE_CELLS)' $(TOP_TOOL_SETTINGS) $(1)
-endef
-
-define eco_run
-	$(call eco_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)) \
-	    > /dev/null 2>&1 || { tail -30 $(ECO_LOGS)/$(2).log; exit 1; }
-endef
-
-.PHONY: synth-eco eco-release-1.1 final-eco
-synth-eco: $(ECO_BUILD)/synth/troilite_mts.v
-eco-release-1.1: $(ECO_RESULTS)/5_route.odb
-final-eco: $(ECO_REPORTS)/final_timing.txt
-
-# The current RTL, synthesised as the base top was
-$(TOP_STAMPS)/synth_eco: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/troilite_mts.sdc $(PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
-
-$(ECO_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth_eco
-	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) BLACKBOXES=mts_part \
-	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_VIEWS)/mts_part_slow.lib" \
-	    $(SYNTH_CMD) troilite_mts $(@D) constraints/troilite_mts.sdc $(RTL) > $(@D)/synth.log 2>&1 \
-	    || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(@D)/synth.log
-
-# The ECO, from release 1.0's final database
-$(TOP_STAMPS)/eco_release_1.1: FORCE $(TOP_FINAL)/troilite_mts.def
-	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_FLOW),$(DONT_USE_CELLS))
-
-$(ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_release_1.1
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/release_1_0.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/release_1_0.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call eco_run,flow/troilite_mts/eco_release_1_1.tcl,eco_release_1_1,ECO_START=release_1_0 ECO_REPORTS=$(ECO_REPORTS))
-	@cat $(ECO_REPORTS)/eco_release_1_1.txt
-
-# Final database, GDS with the partitions' merged in, and the DEF for sign-off
-$(TOP_STAMPS)/final_eco: FORCE $(ECO_RESULTS)/5_route.odb
-	$(call stamp,$(ECO_RESULTS)/5_route.odb $(PART_FINAL)/mts_part.gds $(TOP_SETUP) flow/common/final.tcl \
-	    flow/troilite_mts/final_rc.tcl,)
-
-$(ECO_FINAL)/troilite_mts.def: $(TOP_STAMPS)/final_eco
-	$(call eco_orfs,do-finish do-gds)
-	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.gds $(@D)/troilite_mts.gds
-	$(call eco_run,flow/common/final.tcl,6_final_def,FINAL_DEF=$@.new FINAL_REPORTS=$(ECO_REPORTS))
-	mv $@.new $@
-
-$(ECO_FINAL)/troilite_mts.gds: $(ECO_FINAL)/troilite_mts.def
-
-$(ECO_REPORTS)/final_timing.txt: $(ECO_FINAL)/troilite_mts.def
-	@cat $@
-endif
-
-# The top's signed-off layout: release 1.1's ECO in the base, the flow's own in the final
-# revision. Checks, hand-off views and sign-off read it.
-ifeq ($(REVISION),base)
-TOP_SIGNED_SYNTH := $(ECO_BUILD)/synth/troilite_mts.v
-TOP_SIGNED_RESULTS := $(ECO_RESULTS)
-TOP_SIGNED_FINAL := $(ECO_FINAL)
-top_signed_run = $(call eco_run,$(1),$(2),$(3))
-else
+# The top's signed-off layout is the flow's own in both revisions. Checks, hand-off views and
+# sign-off read it. Release 1.0's base RTL (eco/release-1.0) and release 1.1's ECO on its
+# routed top (flow/troilite_mts/eco_release_1_1.tcl) are kept for the record and are not
+# built; they run at commit 40b2d37.
 TOP_SIGNED_SYNTH := $(TOP_BUILD)/synth/troilite_mts.v
 TOP_SIGNED_RESULTS := $(TOP_RESULTS)
 TOP_SIGNED_FINAL := $(TOP_FINAL)
 top_signed_run = $(call top_run,$(1),$(2),$(3))
-endif
 
 # The signed top in the sign-off's extraction, timed with the partition's views of the same
 # extraction: parasitics and the final report in the sign-off's modes
-ifeq ($(REVISION),base)
-TOP_SIGNED_REPORTS := $(ECO_REPORTS)
-TOP_SIGNED_BUILD := $(ECO_BUILD)
-else
 TOP_SIGNED_REPORTS := $(TOP_REPORTS)
 TOP_SIGNED_BUILD := $(TOP_BUILD)
-endif
 
 .PHONY: extract-top signoff-timing-top
 extract-top: $(TOP_SIGNED_FINAL)/troilite_mts.spef
 signoff-timing-top: $(TOP_SIGNED_REPORTS)/signoff_timing.txt
 
 $(TOP_STAMPS)/extract: FORCE $(TOP_SIGNED_FINAL)/troilite_mts.def
-	$(call stamp,$(TOP_SIGNED_FINAL)/troilite_mts.def $(PART_VIEWS)/mts_part.lef flow/common/extract.tcl,$(OPENROAD))
+	$(call stamp,$(TOP_SIGNED_FINAL)/troilite_mts.def $(TOP_PART_VIEWS)/mts_part.lef flow/common/extract.tcl,$(OPENROAD))
 
 $(TOP_SIGNED_FINAL)/troilite_mts.spef: $(TOP_STAMPS)/extract
 	$(call extract,$(TOP_SIGNED_FINAL)/troilite_mts.def,$(CELL_LEFS) $(TOP_MACRO_LEFS),$@,$(TOP_SIGNED_BUILD)/extract.log)
@@ -735,17 +647,6 @@ $(TOP_STAMPS)/frozen: FORCE $(TOP_RESULTS)/3_place.odb
 $(TOP_BUILD)/frozen/troilite_mts_frozen.def: $(TOP_STAMPS)/frozen
 	$(call top_run,flow/common/frozen_export.tcl,frozen_export,FROZEN_DIR=$(@D) FROZEN_PART=frozen)
 	$(call top_run,flow/common/frozen_export.tcl,floorplan_export,FROZEN_DIR=$(@D) FROZEN_PART=floorplan)
-
-# Release 1.0's base RTL
-$(BUILD)/release-1.0/stamps/src: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) eco/release-1.0/rtl.patch,)
-
-$(RELEASE10_SRC)/patched: $(BUILD)/release-1.0/stamps/src
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	cd $(@D) && patch -p1 -s --no-backup-if-mismatch < $(PROJECT_ROOT)/eco/release-1.0/rtl.patch
-	touch $@
 
 # The final revision's sources: a copy with eco/final's patches applied
 FINAL_SRC := $(BUILD)/final/src
@@ -793,7 +694,7 @@ area-top: $(TOP_SIGNED_FINAL)/troilite_mts.def
 	@rm -rf $(TOP_BUILD)/area
 	@mkdir -p $(TOP_BUILD)/area
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) BLACKBOXES=mts_part KEEP_MODULES='$(TOP_UNITS)' \
-	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(PART_VIEWS)/mts_part_slow.lib" \
+	    MACRO_LIBS="$(ASAP7_NLDM)/fakeram7_64x256.lib $(TOP_PART_VIEWS)/mts_part_slow.lib" \
 	    $(SYNTH_CMD) troilite_mts $(TOP_BUILD)/area/synth constraints/troilite_mts.sdc $(RTL) \
 	    > $(TOP_BUILD)/area/synth.log 2>&1
 	python3 tools/area_by_unit.py $(TOP_BUILD)/area/synth.log > $(TOP_BUILD)/area/units.txt

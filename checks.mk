@@ -3,6 +3,7 @@
 #   make check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part
 #   make check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing
 #   make check-view-flat   the top's sign-off against flat through every partition pin (after flat-pins)
+#   make check-pins-top    the sides of the top's pins (the base's placed pins, the final revision's routed)
 #   make checks        every check whose inputs exist, and a list of those left out
 #   make checks-test   each check on damaged inputs, which it must fail
 #   make final/check-frozen   the final revision on the base's floorplan
@@ -14,7 +15,7 @@
 
 CHECKS_BUILD := $(BUILD)/checks
 TOP_FINAL_DEF := $(TOP_SIGNED_FINAL)/troilite_mts.def
-PART_LEF := $(PART_VIEWS)/mts_part.lef
+PART_LEF := $(TOP_PART_VIEWS)/mts_part.lef
 
 # Flat timing reads each level's netlist and parasitics as the sign-off command signed them
 # (build/signoff/LEVEL/layout and parasitics). FLAT_ARGS can name others, such as the
@@ -29,7 +30,7 @@ endef
 
 .PHONY: checks checks-part checks-top checks-test check-scan check-idle-power check-frozen \
         check-scan-part check-reset-x check-slvt-part check-idle-power-part check-utilization-part \
-        check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing check-xing
+        check-scan-top check-slvt check-idle-power-top check-channels check-flat-timing check-xing check-pins-top
 
 # Partition
 check-scan-part: $(PART_FINAL)/mts_part.def
@@ -108,6 +109,18 @@ flat-pins: $(SEQ_LIBS) $(PART_SIGNOFF_VIEWS)/mts_part.lef
 check-view-flat:
 	$(call check_run,view_flat,python3 scripts/check_view_flat.py $(CHECKS_BUILD)/flat_pins/pins.json)
 
+# Sides of the top's pins: the base's as placed, which the final revision keeps, and the
+# final revision's as routed
+ifeq ($(REVISION),base)
+TOP_PINS_DEF := $(TOP_BUILD)/frozen/troilite_mts_frozen.def
+check-pins-top: frozen-base
+else
+TOP_PINS_DEF := $(TOP_FINAL_DEF)
+check-pins-top: $(TOP_FINAL_DEF)
+endif
+check-pins-top:
+	$(call check_run,pins_top,python3 scripts/check_top_pins.py $(TOP_PINS_DEF))
+
 # A later revision on the base's floorplan: outline, rows, pins, macros, taps and grid
 check-frozen: $(PART_FINAL)/mts_part.def $(TOP_FINAL_DEF)
 	$(call check_run,frozen_part,python3 scripts/check_frozen_floorplan.py \
@@ -125,14 +138,14 @@ ifneq ($(REVISION),base)
 checks-part: check-xing
 endif
 
-checks-top: check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top
+checks-top: check-pins-top check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top
 
 # The top's checks join once its final DEF exists. Until then they are listed as not run.
 checks: checks-part
 ifneq ($(wildcard $(TOP_FINAL_DEF)),)
 checks: checks-top
 else
-	@echo "not run: check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top"
+	@echo "not run: check-pins-top check-channels check-slvt check-scan-top check-flat-timing check-idle-power-top"
 	@echo "    ($(TOP_FINAL_DEF) is not built yet; make checks-top fails until it is)"
 endif
 
@@ -147,5 +160,6 @@ checks-test: $(PART_FINAL)/mts_part.def $(PART_BUILD)/placed.def $(if $(filter b
 	bash scripts/test_check_channels.sh $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF),$(TOP_BUILD)/placed.def) $(PART_LEF)
 	bash scripts/test_check_flat_timing.sh
 	bash scripts/test_check_view_flat.sh $(CHECKS_BUILD)/flat_pins/pins.json
+	bash scripts/test_check_top_pins.sh $(BASE_BUILD)/troilite_mts/frozen/troilite_mts_frozen.def
 	bash scripts/test_check_frozen_floorplan.sh $(BASE_BUILD)/mts_part/frozen/mts_part_frozen.def \
 	    $(BASE_BUILD)/mts_part/final/mts_part.def

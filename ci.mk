@@ -29,7 +29,7 @@ ci-function:
 	tail -n 12 $(CI_BUILD)/troilite_mts_function.log $(CI_BUILD)/mts_part_function.log; \
 	test $$top_status -eq 0 -a $$part_status -eq 0
 
-ci-flow: ci-part equiv-part place-part check-part check-test
+ci-flow: ci-part equiv-part place-part check-part check-test check-pins-top
 
 ci-early: place-part views-part signoff-views-part $(TOP_SIGNED_SYNTH)
 	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
@@ -42,7 +42,6 @@ PICTURES := doc/images/$(if $(filter base,$(REVISION)),,$(REVISION)_)
 .PHONY: doc-pictures
 doc-pictures: $(PICTURES)mts_part.png $(PICTURES)troilite_mts.png $(PICTURES)mts_part_density.png
 ifeq ($(REVISION),base)
-doc-pictures: doc/images/troilite_mts_eco.png
 endif
 
 $(PICTURES)mts_part.png: $(PART_BUILD)/final/mts_part.def
@@ -62,14 +61,3 @@ $(PICTURES)mts_part_density.png: $(PART_BUILD)/placed.def flow/common/density.tc
 	    $(IMAGE_EXE) -exit -no_init flow/common/density.tcl > $(BUILD)/pictures/mts_part_density.log 2>&1
 	@grep '^band above' $(BUILD)/pictures/mts_part_density.log
 	cp $(BUILD)/pictures/mts_part_density.png $@
-
-# Close-up of release 1.1's ECO on the top: its cells and every net on their pins. Highlights
-# need the viewer's window, which runs off screen.
-doc/images/troilite_mts_eco.png: $(TOP_SIGNED_FINAL)/troilite_mts.def flow/common/picture_eco.tcl
-	@mkdir -p $(@D) $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/troilite_mts_eco.png \
-	    PICTURE_CELLS='eco11_*' PICTURE_MARGIN=12 PICTURE_WIDTH=1600 \
-	    PICTURE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
-	    $(IMAGE_EXE) -gui -exit -no_init flow/common/picture_eco.tcl > $(BUILD)/pictures/troilite_mts_eco.log 2>&1
-	@grep '^close-up' $(BUILD)/pictures/troilite_mts_eco.log
-	cp $(BUILD)/pictures/troilite_mts_eco.png $@

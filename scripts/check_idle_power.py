@@ -66,7 +66,7 @@ def typical_libs(level):
     macros = json.loads(need(ROOT / "designs" / f"{level}.json").read_text())["macros"]
     for macro in macros:
         if macro == "mts_part":
-            libs.append(need(BUILD / "mts_part/views/mts_part_typical.lib"))
+            libs.append(need(BUILD / "mts_part/signoff_views/mts_part_typical.lib"))
         else:
             libs.append(need(nldm / f"{macro}.lib"))
     return libs

@@ -4,7 +4,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 def=${1:-$root/build/troilite_mts/final/troilite_mts.def}
-lef=${2:-$root/build/mts_part/views/mts_part.lef}
+lef=${2:-$root/build/mts_part/signoff_views/mts_part.lef}
 work=$root/build/checks/test_channels
 mkdir -p "$work"
 passed=0

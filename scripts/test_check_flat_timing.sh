@@ -44,7 +44,7 @@ foreach name {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p
              asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef} {
     read_lef $lef/\$name
 }
-read_lef $root/build/mts_part/views/mts_part.lef
+read_lef $root/build/mts_part/signoff_views/mts_part.lef
 read_def $root/build/troilite_mts/placed.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $netlist
 TCL

@@ -1,17 +1,10 @@
 include = "signoff/troilite_mts.limits.toml"
 design = "designs/troilite_mts.json"
 
-# Release 1.1 is a functional ECO on release 1.0's routed top: three new cells on fill
-# sites, with every cell of release 1.0 in its place. The check does not count the fill
-# cells that the ECO took out, so none is listed as an exception.
-[frozen]
-start = "build/troilite_mts/final/troilite_mts.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-
 [files]
-synth = "build/troilite_mts/eco/synth/troilite_mts.v"
-def = "build/troilite_mts/eco/final/troilite_mts.def"
-gds = "build/troilite_mts/eco/final/troilite_mts.gds"
+synth = "build/troilite_mts/synth/troilite_mts.v"
+def = "build/troilite_mts/final/troilite_mts.def"
+gds = "build/troilite_mts/final/troilite_mts.gds"
 
 [[mode]]
 name = "func"
@@ -28,11 +21,11 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.sv"]
 
-# The partition's abstract is the one the top's layout was built with, and its timing views
-# are written from the sign-off's own extraction of the routed partition.
+# The partition's abstract and timing views are the ones the top's layout was built with,
+# written from the sign-off's own extraction of the routed partition.
 [[macro]]
 name = "mts_part"
-lef = "build/mts_part/views/mts_part.lef"
+lef = "build/mts_part/signoff_views/mts_part.lef"
 gds = "build/mts_part/final/mts_part.gds"
 lib = { slow = "build/mts_part/signoff_views/mts_part_slow.lib", typical = "build/mts_part/signoff_views/mts_part_typical.lib", fast = "build/mts_part/signoff_views/mts_part_fast.lib" }
 report = "build/signoff/mts_part/report.json"
@@ -178,15 +171,15 @@ sources.VSS = [
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_write.waiting", "u_cfg_xing.cfg_ack_q", "u_cfg_xing.cfg_req_q", "u_cfg_xing.cmd_ack_q", "u_cfg_xing.cmd_req_q", "u_status_xing.ack_q", "u_status_xing.req_q"]
-reason = "four-phase request and acknowledge of the configuration, command and status handshakes, and the core side's request for a configuration after its reset"
+from = ["u_cfg_write.waiting", "u_cfg_xing.cfg_ack_q", "u_cfg_xing.cfg_req_q", "u_cfg_xing.cmd_ack_q", "u_cfg_xing.cmd_req_q", "u_status_xing.ack_q", "u_status_xing.req_q", "u_reset.u_core_pclk_reset_sync.stage_q"]
+reason = "four-phase request and acknowledge of the configuration, command and status handshakes, the core side's request for a configuration after its reset, and the release of the core reset's copy on pclk (after the sequencer's reset stage) and back on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.u_core_reset_sync.stage_q", "u_reset.u_link_reset_sync.stage_q", "u_reset.u_stream_reset_sync[*].u_sync.stage_q"]
+to = ["u_reset.u_core_reset_sync.stage_q", "u_reset.u_link_reset_sync.stage_q", "u_reset.u_stream_reset_sync[*].u_sync.stage_q", "u_reset.u_core_out_sync.stage_q"]
 modes = ["func"]
-reason = "the core reset, asserted asynchronously and released through its own synchronizer for the reset pipeline and one beside each stream and the link"
+reason = "the core reset, asserted asynchronously and released through its own synchronizer for the reset pipeline, one beside each stream and the link, and a second stage chain after the pipeline's synchronizer whose output releases the core reset's copy on pclk"
 
 [[crossing]]
 scheme = "reset"
@@ -194,6 +187,20 @@ from = ["preset_n"]
 to = ["u_reset.u_apb_reset_sync.stage_q"]
 modes = ["func"]
 reason = "the APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_pclk_reset_sync.stage_q"]
+modes = ["func"]
+reason = "the core reset's copy on pclk, asserted asynchronously by rst_n and released only once the core side's reset has been applied; it clears the APB side of the command handshake, which the core reset abandons"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_out_sync.stage_q[1]"]
+to = ["u_reset.u_core_pclk_reset_sync.stage_q"]
+modes = ["func"]
+reason = "release of the core reset's copy on pclk: the pclk chain, cleared at once by rst_n, shifts in the output of a clk chain that rst_n also clears at once and that rises with the sequencer's reset stage, after the core side's reset has been applied"
 
 [[crossing]]
 scheme = "qualified"

@@ -27,11 +27,11 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["build/final/src/sim/models/fakeram7_64x256.sv"]
 
-# The partition's abstract is the one the top's layout was built with, and its timing views
-# are written from the sign-off's own extraction of the routed partition.
+# The partition's abstract and timing views are the ones the top's layout was built with,
+# written from the sign-off's own extraction of the routed partition.
 [[macro]]
 name = "mts_part"
-lef = "build/final/mts_part/views/mts_part.lef"
+lef = "build/final/mts_part/signoff_views/mts_part.lef"
 gds = "build/final/mts_part/final/mts_part.gds"
 lib = { slow = "build/final/mts_part/signoff_views/mts_part_slow.lib", typical = "build/final/mts_part/signoff_views/mts_part_typical.lib", fast = "build/final/mts_part/signoff_views/mts_part_fast.lib" }
 report = "build/signoff/mts_part_final/report.json"

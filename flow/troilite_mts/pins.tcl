@@ -1,4 +1,4 @@
-# troilite_mts pins: samples under their partition's sample pins, link north, the rest west
+# troilite_mts pins: streams and fire south, link north, the rest west
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -12,6 +12,8 @@ foreach bterm [$block getBTerms] {
     }
     if {[regexp {^smp([0-3])_} $name -> stream]} {
         dict lappend streams $stream $name
+    } elseif {$name eq "fire"} {
+        continue
     } elseif {[string match bf_* $name]} {
         lappend link $name
     } else {
@@ -36,6 +38,12 @@ dict for {stream names} $streams {
     set right [expr {[tcl::mathfunc::max {*}$high] / $dbu + 1.0}]
     set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $left]-[format %.3f $right]
 }
+# The firing strobe comes from the same front end as the streams, so it stands on the south
+# edge too, west of the first partition, where it is closest to the sequencer at the west end.
+set first [$block findInst u_part0]
+set fire_right [expr {[[$first getBBox] xMin] / $dbu}]
+set_io_pin_constraint -pin_names fire -region bottom:0.000-[format %.3f $fire_right]
+
 # The link's pins stand over the gap between the second and third reorder SRAMs, where its
 # output registers gather the four read buses, so that no wire to a pin runs over an SRAM.
 set srams {}

@@ -1,7 +1,7 @@
 # Reset synchronizers at their pins, fixed before global placement
 # Each stream's synchronizer only cuts that stream's valid and ready, so it stands at the
 # south end of the gap west of its partition, next to the sample pins. The link's stands
-# under bf_valid and the core's beside rst_n. Both stages of each are FIRM on free sites.
+# under bf_valid and the core's beside rst_n. Every stage of each is FIRM on a free site.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -82,8 +82,8 @@ proc place_near {name x y} {
     puts [format "Synchronizer %s at %.3f %.3f" $name [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
 }
 
-proc place_sync {prefix x y} {
-    foreach stage {0 1} {
+proc place_sync {prefix stages x y} {
+    for {set stage 0} {$stage < $stages} {incr stage} {
         place_near "${prefix}.stage_q\[$stage\]\$_DFF_PN0_" $x $y
     }
 }
@@ -92,13 +92,13 @@ proc place_sync {prefix x y} {
 for {set stream 0} {$stream < 4} {incr stream} {
     set partition [$block findInst u_part$stream]
     set x [expr {[[$partition getBBox] xMin] - round(4.0 * $dbu)}]
-    place_sync "u_reset.u_stream_reset_sync\[$stream\].u_sync" $x [$core yMin]
+    place_sync "u_reset.u_stream_reset_sync\[$stream\].u_sync" 4 $x [$core yMin]
 }
 
 # Link: under bf_valid on the top row
 set pin [[$block findBTerm bf_valid] getBBox]
-place_sync u_reset.u_link_reset_sync [$pin xMin] [expr {[$core yMax] - $row_height}]
+place_sync u_reset.u_link_reset_sync 4 [$pin xMin] [expr {[$core yMax] - $row_height}]
 
 # Core: beside rst_n on the west edge
 set pin [[$block findBTerm rst_n] getBBox]
-place_sync u_reset.u_core_reset_sync [$core xMin] [$pin yMin]
+place_sync u_reset.u_core_reset_sync 2 [$core xMin] [$pin yMin]
