@@ -2366,7 +2366,10 @@ module troilite_mts_tb;
       logic [31:0] v;
       logic [31:0] st;
 
+      // an earlier run in the same simulation may have left another configuration
+      set_config(3, 0, 32'hFFFF_FFFF);
       fr = random_frame("frame after CLEAR_ERR and a core reset", 3, 0, 32'hFFFF_FFFF, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
       wait_until_ns(core_release_ns + 2000.0);
 
       cmd_then_reset(32'h0000_0002, 1.0, fr);
