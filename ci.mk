@@ -29,7 +29,11 @@ ci-function:
 	tail -n 12 $(CI_BUILD)/troilite_mts_function.log $(CI_BUILD)/mts_part_function.log; \
 	test $$top_status -eq 0 -a $$part_status -eq 0
 
-ci-flow: ci-part equiv-part place-part check-part check-test check-pins-top
+ci-flow: ci-part equiv-part place-part check-part check-test check-pins-top check-pins-top-test
+
+.PHONY: check-pins-top-test
+check-pins-top-test: frozen-base
+	bash scripts/test_check_top_pins.sh $(TOP_BUILD)/frozen/troilite_mts_frozen.def
 
 ci-early: place-part views-part signoff-views-part $(TOP_SIGNED_SYNTH)
 	signoff run signoff/mts_part$(SIGNOFF_NAME).toml --early $(PART_BUILD)/placed.def -j 8 --out $(CI_BUILD)/mts_part_early
