@@ -476,7 +476,7 @@ final-top: $(TOP_REPORTS)/final_timing.txt
 # final-part make them, and no target here rebuilds the partition.
 
 # Synthesis, with the partitions as black boxes
-$(TOP_STAMPS)/synth: FORCE
+$(TOP_STAMPS)/synth: FORCE $(TOP_PART_VIEWS)/mts_part.lef
 	$(call stamp,$(TOP_SOURCES) tools/synth.tcl constraints/troilite_mts.sdc $(TOP_PART_VIEWS)/mts_part_slow.lib,$(SYNTH_EXE) $(NUM_CORES))
 
 $(TOP_BUILD)/synth/troilite_mts.v: $(TOP_STAMPS)/synth
