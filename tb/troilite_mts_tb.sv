@@ -2357,6 +2357,39 @@ module troilite_mts_tb;
       reset_watch = 0;
     endtask
 
+    // Opens firing 0 of fr, then strobes twice while it is open: OVERRUN and
+    // DROPPED count one each and the sequencer is unaligned once firing 0 closes.
+    task strobe_errors(mts_frame fr, string what);
+      begin_frame(fr);
+      fire_firing(fr, 0, 1, 1);
+      wait_taken(fr.fseq0, 0, 300, 10000.0);
+      strobe(0, 0, $sformatf("%s: overrun", what));
+      ticks(4);
+      strobe(0, 0, $sformatf("%s: dropped strobe", what));
+      wait_firing_taken(fr.fseq0, 20000.0);
+      wait_ns(1100.0);
+      apb_expect(A_ERR_STROBE, 32'h0001_0001, $sformatf("%s: one overrun and one drop", what));
+      status_expect(0, 0, 0, -1, $sformatf("%s: unaligned", what));
+      forget_core_state();
+    endtask
+
+    // Two commands in consecutive APB writes, the second while the first one's
+    // exchange is still in flight. Both must be carried out.
+    task cmd_pair(logic [1:0] first, logic [1:0] second, string what);
+      logic [31:0] v;
+      apb_wr(A_CMD, {30'h0, first});
+      apb_wr(A_CMD, {30'h0, second});
+      apb_rd(A_CMD, v);
+      if ((v[1:0] & second) !== second)
+        fail($sformatf("%s: CMD reads %h right after the second write, want bit %0d set", what, v, second[1]));
+      cmd_wait_done(what, first | second);
+      copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0001_0001, 32'h0, 1100.0, $sformatf("%s: ERR_STROBE", what));
+      wait_ns(1100.0);
+      status_expect(1, 0, 0, -1, what, 0, 0);
+      apb_expect(A_ERR_STROBE, 32'h0, what);
+      apb_expect(A_CMD, 32'h0, what);
+    endtask
+
     // CLEAR_ERR written 1 ns before the core reset, then strobes at edges 5
     // and 7. The first is held for the exchange, the second meets it and is
     // dropped with it, which counts in DROPPED and unaligns the sequencer.
@@ -2407,6 +2440,16 @@ module troilite_mts_tb;
       apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors in the frame");
       status_expect(1, 0, 0, 1, "one frame after the core reset", 0, 0);
       reset_watch = 0;
+
+      // REALIGN and CLEAR_ERR back to back, in both orders, with no core reset
+      strobe_errors(random_frame("frame before REALIGN then CLEAR_ERR", 3, 0, 32'hFFFF_FFFF, 0, 0),
+                    "before REALIGN then CLEAR_ERR");
+      cmd_pair(2'b01, 2'b10, "REALIGN then CLEAR_ERR");
+      strobe_errors(random_frame("frame before CLEAR_ERR then REALIGN", 3, 0, 32'hFFFF_FFFF, 0, 0),
+                    "before CLEAR_ERR then REALIGN");
+      cmd_pair(2'b10, 2'b01, "CLEAR_ERR then REALIGN");
+      apb_expect(A_ERR_ORDER, 32'h0, "no order errors after the commands");
+      status_expect(1, 0, 0, 1, "FRAMES kept by the commands", 0, 0);
     endtask
 
     // ---------------------------------------------------------------------

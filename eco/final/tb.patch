@@ -1,6 +1,6 @@
 diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
---- a/tb/mts_ref_pkg.sv	2026-12-23 20:29:42.758097441 +0000
-+++ b/tb/mts_ref_pkg.sv	2026-12-23 20:29:42.760849252 +0000
+--- a/tb/mts_ref_pkg.sv	2026-12-23 23:36:05.988967252 +0000
++++ b/tb/mts_ref_pkg.sv	2026-12-23 23:36:06.001846559 +0000
 @@ -115,6 +115,48 @@
      return v;
    endfunction
@@ -153,8 +153,8 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-23 20:29:42.758279943 +0000
-+++ b/tb/run.sh	2026-12-23 20:29:42.760607179 +0000
+--- a/tb/run.sh	2026-12-23 23:36:05.988873987 +0000
++++ b/tb/run.sh	2026-12-23 23:36:06.001936988 +0000
 @@ -12,7 +12,7 @@
  else
    build=${TB_BUILD:-$root/build/tb_$channels}
@@ -165,8 +165,8 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-23 20:29:42.758329325 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-23 20:29:42.760710472 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-23 23:36:05.989032153 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-23 23:36:06.001985529 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
@@ -464,7 +464,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(2, 1, en);
        fr = random_frame("frame after REALIGN and a core reset", 2, 1, en, 0, 0);
        whole = random_frame("whole frame after REALIGN and a core reset", 2, 1, en, 0, 0);
-@@ -2410,6 +2446,602 @@
+@@ -2453,6 +2489,602 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -1067,7 +1067,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task run();
        build_codes();
-@@ -2426,6 +3058,8 @@
+@@ -2469,6 +3101,8 @@
            "scales":       test_scales();
            "order":        test_order();
            "config_idle":  test_config_idle();
