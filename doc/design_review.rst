@@ -637,3 +637,47 @@ the sign-off's own figures. The table keeps each finding with its fix.
        joins does not read bus concatenations.
      - low
      - Noted. No port is joined only in a concatenation today.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 changes the top's reset gates on the sample streams and the link,
+and the command handshake's reset in both revisions (run record "Release 1.5:
+short core resets, commands at a core reset and the firing strobe's pin"). The
+RTL change was reviewed after it was committed and before the layouts were
+signed, from its diff and the interface, by a reviewer who had no part in it.
+The reviewer worked core reset pulses with no, one and two ``clk`` edges
+inside through the reset pipeline to the partitions' ingress and the link,
+``CMD`` writes ending before, at and after the fall of ``rst_n``, commands
+already sent or captured at the fall (40 offsets), an APB reset overlapping a
+core reset, and power-up in four-state simulation, in both revisions, and
+found those correct. The table keeps the two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Finding
+     - Severity
+     - Fix
+   * - A ``CMD`` write that ends while the APB side's copy of the core reset
+       is still low after one pulse (up to about four ``clk`` and two ``pclk``
+       edges after ``rst_n`` rises) is not dropped by a second pulse in that
+       window, because the drop fires on the copy's falling edge, not on each
+       fall of ``rst_n``. A ``REALIGN`` then acts after the second reset; in
+       the final revision it clears the held strobe, as before the change.
+     - minor
+     - Not mended in release 1.5; listed in the README's known weaknesses.
+       The mend is a level from a ``pclk`` reset synchronizer of ``rst_n``
+       that clears pending commands at every fall, with writes made during
+       the reset kept in a register of their own until it releases.
+   * - The copy of the core reset falls asynchronously to ``pclk`` and is
+       read as data by the drop's edge detector and, through longer logic,
+       by the pending register. A fall inside the skew between the two paths
+       (tens of ps each reset) leaves the command pending, and it acts after
+       the reset; shown with 30 ps of added delay on one path. No crossing
+       entry covers the copy used as data.
+     - minor
+     - Not mended in release 1.5; listed with the item above. The same mend
+       clears the pending register through its asynchronous clear, which is
+       the path a reset is timed for.

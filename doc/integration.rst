@@ -12,19 +12,18 @@ the strip above them. The ports and registers are specified in
 :doc:`interface`, and the design in :doc:`plan`.
 
 There are two revisions. The base revision (``ID`` reads 0x4D545301) is the
-design at RTL freeze with one late change, delivered as release 1.1: the
+design at RTL freeze with the late changes of releases 1.1 and 1.5: the
 sequencer holds a firing start while the core side writes a configuration, so
-a frame never runs on part of a new one. Release 1.1's top is an ECO on
-release 1.0's layout, with the same outline, pins, placement and clock tree.
-``ID`` reads the same in both releases. The final revision (``ID`` reads
-0x4D545303) adds a gain and phase correction for each channel, loaded through
-``COEF``, and is delivered as release 1.3. Its partition forms the correction
-on fewer cells than release 1.0's (release 1.2), and its top keeps a
-configuration exchange in flight whole through an APB reset at any ratio of
-the clocks (release 1.3). Releases 1.0 to 1.2 read 0x4D545302. Both revisions
-have the same ports, outline, pin positions, macro placement and power grid, so
-the SoC floorplan is the same for either. Figures below belong to the base
-revision unless they are marked otherwise.
+a frame never runs on part of a new one, and a core reset of any width lets no
+port transfer before the next firing and drops a command written just before
+it. The final revision (``ID`` reads 0x4D545303) adds a gain and phase
+correction for each channel, loaded through ``COEF``, keeps a configuration
+exchange in flight whole through an APB reset at any ratio of the clocks, and
+takes the same reset changes; it is delivered as release 1.5. ``ID`` reads
+the same in every release of a revision. Both revisions have the same ports,
+outline, pin positions, macro placement and power grid, so the SoC floorplan
+is the same for either. Figures below belong to the base revision unless they
+are marked otherwise.
 
 .. image:: images/troilite_mts.png
    :width: 720
@@ -41,25 +40,27 @@ pins. Positions are pin centres, measured from the south-west corner.
 =====  =====  =================================  ==============================
 edge   layer  ports                              position
 =====  =====  =================================  ==============================
-south  M5     ``smp0_*``                         x = 34.284 to 37.740 um
-south  M5     ``smp1_*``                         x = 229.836 to 232.716 um
+south  M5     ``smp0_*``                         x = 34.092 to 36.780 um
+south  M5     ``smp1_*``                         x = 229.644 to 232.716 um
 south  M5     ``smp2_*``                         x = 425.580 to 428.652 um
 south  M5     ``smp3_*``                         x = 621.228 to 624.588 um
-north  M5     ``bf_valid``, ``bf_ready``,        x = 379.212 to 531.852 um
+south  M5     ``fire``                           x = 4.908 um
+north  M5     ``bf_valid``, ``bf_ready``,        x = 445.740 to 531.852 um
               ``bf_last``, ``bf_data``
-west   M4     ``rst_n``                          y = 42.732 um
-west   M4     ``scan_in``, ``scan_out``          y = 112.428 to 169.068 um
-west   M4     ``clk``                            y = 132.780 um
+west   M4     ``rst_n``                          y = 59.820 um
+west   M4     ``scan_in``, ``scan_out``          y = 112.428 to 168.492 um
+west   M4     ``clk``                            y = 129.996 um
 west   M4     ``scan_en``                        y = 135.852 um
-west   M4     ``fire``                           y = 160.812 um
-west   M4     ``pclk``                           y = 165.324 um
-west   M4     ``preset_n``                       y = 170.508 um
-west   M4     ``apb_*`` but ``apb_addr[1:0]``    y = 163.692 to 173.292 um
+west   M4     ``pclk``                           y = 163.500 um
+west   M4     ``preset_n``                       y = 170.316 um
+west   M4     ``apb_*`` but ``apb_addr[1:0]``    y = 160.428 to 173.292 um
 west   M4     ``apb_addr[1:0]``                  y = 0.780 and 0.876 um
 =====  =====  =================================  ==============================
 
 Each stream's pins stand right under the sample pins of its partition, so the
-front end can abut the south edge. The link's pins stand over the gap between
+front end can abut the south edge. ``fire`` comes from the same front end and
+stands on the south edge west of the first partition, the nearest point to the
+sequencer at the west end. The link's pins stand over the gap between
 the second and third reorder SRAMs, where the link's output registers gather the
 four read buses. The two low address bits are not read, because the registers
 are words, and their pins were placed apart near the south-west corner. The
@@ -111,76 +112,67 @@ partition      0.5%   ideal, at its M6 pins                 0.19%
 together       3%                                           2.16%
 =============  =====  ====================================  =================
 
-The measured figures are those of the base revision's sign-off runs on the
-layouts of the clean rebuild of commit e0e0db9, at the sustained window of
-the workload run. The final revision's, in release 1.3 on the layouts of the
-clean rebuild of commit 86cb5fc, are 1.99% at the top and 0.27% in the
-partition, 2.25% together, as in release 1.2.
+The measured figures are those of the base revision's sign-off runs in the
+clean rebuild of commit 5cd4552, at the sustained window of the workload run.
+The final revision's, in the same rebuild, are 1.99% at the top and 0.27%
+in the partition, 2.25% together.
 
 Clocks
 ------
 
-==========  ==========================  =============================  ===========
-clock       period                      relation                       pin
-==========  ==========================  =============================  ===========
-``clk``     888.8 ps (1.1251 GHz), and  core clock, met at SS,         west, M4
-            10 ns in scan shift         0.63 V, 100 C
-``pclk``    10 ns in every mode         APB clock, asynchronous to     west, M4
-                                        ``clk``
-==========  ==========================  =============================  ===========
+==========  ========================================  =============================  ===========
+clock       period                                    relation                       pin
+==========  ========================================  =============================  ===========
+``clk``     888.8 ps (1.1251 GHz), and 10 ns in scan  core clock, met at SS,         west, M4
+            shift. In the functional mode the base    0.63 V, 100 C
+            revision supports 0.8888 to 4 ns, and
+            the final revision any ratio to ``pclk``
+``pclk``    10 ns in every mode                       APB clock, asynchronous to     west, M4
+                                                      ``clk``
+==========  ========================================  =============================  ===========
 
 Both clocks must arrive free-running. The block gates its own trees. The top's
 ``clk`` tree runs along the strip and drops to each partition's clock pin at
 the middle of its north edge, and each partition's tree hangs below its own root
 clock gate. Skew over every register and SRAM clock pin of both levels is held
-within 100 ps (76.8 ps at SS in the base revision's release 1.1, on the
-layouts of the clean rebuild of commit cd4d8a6, as in release 1.0, and
-76.0 ps in the final revision's release 1.3, on those of commit 86cb5fc).
+within 100 ps (78.7 ps at SS in the base revision and 71.3 ps in the
+final revision, in the clean rebuild of commit 5cd4552).
 
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
 table gives the rising edge at an input transition of 20 ps, from the base
-revision's hand-off views of release 1.4, from the clean rebuild of commit
-b83a4cc. The early figure carries the 0.95 derate and the late one the 1.05
-derate. The arcs grow slowly with the input transition. Release 1.4's views
-are written from the sign-off's extraction, and their late ``clk`` arc is
-11.7 ps longer at SS than release 1.1's (532.2 ps); flat timing on the same
-parasitics spreads the clock 11.3 ps wider than on the router's (88.1 against
-76.8 ps). The final revision's
-views give their own figures, in the second table.
+revision's hand-off views in the clean rebuild of commit 5cd4552, written from
+the sign-off's extraction. The early figure carries the 0.95 derate and the
+late one the 1.05 derate. The arcs grow slowly with the input transition.
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    442.5 ps        543.9 ps        52.8 ps         59.5 ps
-typical   TT, 0.70 V, 25 C     338.1 ps        414.3 ps        40.4 ps         45.8 ps
-fast      FF, 0.77 V, 0 C      278.7 ps        341.0 ps        32.9 ps         37.7 ps
+slow      SS, 0.63 V, 100 C    461.1 ps        552.9 ps        60.3 ps         70.4 ps
+typical   TT, 0.70 V, 25 C     353.2 ps        420.3 ps        45.5 ps         52.9 ps
+fast      FF, 0.77 V, 0 C      290.6 ps        344.9 ps        36.9 ps         42.5 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
-The final revision's hand-off views of release 1.4 give the figures below,
-written by ``make final/views-top`` of commit d709be2 from release 1.3's
-routed top, which the clean rebuild of b83a4cc reproduces byte for byte. Its
-``pclk`` tree is deeper, because the 32 ``COEF`` words and the larger
-configuration snapshot put 1,445 flops on ``pclk`` (165 in the base). Release
-1.3's views, from the router's extraction, read 462.1, 550.7, 200.7 and
-228.1 ps in the slow row; the 448.8, 545.3, 188.4 and 216.5 ps that this
-table gave for them are not what those views read.
+The final revision's hand-off views in the same rebuild give the figures
+below. Its ``pclk`` tree is deeper, because the 32 ``COEF`` words and the
+larger configuration snapshot put 1,445 flops on ``pclk`` (165 in the base).
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    476.0 ps        572.6 ps        199.1 ps        226.2 ps
-typical   TT, 0.70 V, 25 C     365.7 ps        443.9 ps        154.1 ps        169.4 ps
-fast      FF, 0.77 V, 0 C      302.2 ps        370.1 ps        124.9 ps        137.9 ps
+slow      SS, 0.63 V, 100 C    463.6 ps        550.3 ps        190.4 ps        210.8 ps
+typical   TT, 0.70 V, 25 C     351.0 ps        421.8 ps        144.0 ps        159.6 ps
+fast      FF, 0.77 V, 0 C      284.6 ps        348.5 ps        116.3 ps        130.0 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
 The port budgets below do not count from the clock pin. They count from the
 clock's arrival at the register nearest the mean arrival of the block's own
 tree, and the hand-off SDC names that register with ``-reference_pin`` (in the
-base hand-off, ``u_link.bf_data[10]`` for ``clk`` and
-``u_cfg_xing.cfg_hold_q[25]`` for ``pclk``; in the final hand-off of
-release 1.2 ``u_reorder[1].u_collect.arrived_q[4]`` and
-``u_cfg_xing.cfg_hold_q[205]``). The SoC's registers at these ports must
+base hand-off of the clean rebuild of commit 5cd4552,
+``u_reorder[0].u_collect.g_channel[0].data_q[100]`` for ``clk`` and
+``u_apb.chan_en[16]`` for ``pclk``; in the final hand-off ``u_reorder[3].u_collect.g_channel[7].data_q[101]`` and
+``u_cfg_xing.cfg_hold_q[103]``). The
+register moves with each layout. The SoC's registers at these ports must
 therefore be clocked at about the block's mean arrival, roughly 500 ps after
 the ``clk`` pin at SS. The SoC's clock tree should take the block's clock
 pins as sinks with the insertion delay of the views' clock tree arcs.
@@ -200,7 +192,7 @@ budgets of the functional mode are below.
 ports                               clock     budget    note
 ==================================  ========  ========  ====================================
 ``smpN_valid``, ``smpN_chan``,      ``clk``   355 ps    the front end abuts the south edge
-``smpN_data``, ``fire`` (in)                            (``fire`` is on the west edge)
+``smpN_data``, ``fire`` (in)                            (``fire`` too)
 ``smpN_ready`` (out)                ``clk``   355 ps
 ``bf_ready`` (in)                   ``clk``   445 ps    the link crosses the die
 ``bf_valid``, ``bf_last``,          ``clk``   445 ps
@@ -222,10 +214,11 @@ Resets and start-up
 -------------------
 
 Both resets are active low, asserted asynchronously and released through
-synchronizers inside the block. Each acts on its own domain, except that in the
-final revision ``rst_n`` also clears the APB side of the handshakes between the
-domains and holds ``STATUS.CONFIG_BUSY`` at 1 until the exchange after the
-reset has ended.
+synchronizers inside the block. Each acts on its own domain, except that
+``rst_n`` also clears the APB side of the command handshake, so a command still
+in flight when it falls is dropped. In the final revision ``rst_n`` clears the
+APB side of every handshake between the domains and holds
+``STATUS.CONFIG_BUSY`` at 1 until the exchange after the reset has ended.
 
 ==============  ===============================================================
 reset alone     effect
@@ -242,7 +235,8 @@ reset alone     effect
                 0xFFFFFFFF, and in the final revision every ``COEF`` word at
                 unity). A firing in progress goes on with the configuration it
                 had. After release the APB side sends the whole configuration,
-                which applies from the next firing-0 start. In the final
+                which applies from the first firing-0 start after that
+                exchange has ended (``CONFIG_BUSY`` reads 0). In the final
                 revision an exchange in flight at the reset first ends with
                 the set it carries.
 ==============  ===============================================================
@@ -274,8 +268,10 @@ step  SoC                                      block
       in the final revision ``COEF`` and       ``STATUS.CONFIG_BUSY`` is 1 until the
       ``CMD.COMMIT``), then waits until        core side has taken it
       ``CONFIG_BUSY`` reads 0
-5     first ``fire`` strobe, at ``clk`` edge   firing 0 opens, and ``smpN_ready``
-      5 or later                               rises 4 to 12 cycles after the strobe
+5     first ``fire`` strobe, at ``clk`` edge   firing 0 opens; counting the ``clk``
+      5 or later                               edge at which ``fire`` is high as edge
+                                               0, ``smpN_ready`` is first high at an
+                                               edge from 4 to 12
 ====  =======================================  =======================================
 
 A strobe that comes during the exchange after the core reset is held as
@@ -359,8 +355,8 @@ holds no test patterns.
 Hand-off views
 --------------
 
-``make handoff`` writes the base revision's views to ``build/handoff/``, those
-of the top from release 1.1's ECO, and ``make final/handoff`` writes the final
+``make handoff`` writes the base revision's views to ``build/handoff/``, and
+``make final/handoff`` writes the final
 revision's to ``build/final/handoff/``.
 ``make signoff`` writes both. Each has a folder for each level,
 ``troilite_mts/`` and ``mts_part/``, with the files below and their checksums
@@ -399,29 +395,26 @@ Timing by the views
 
 The block's sign-off times the top with the partitions' views, and the SoC
 will time the block by the top's views, so both were read against flat timing
-of the whole hierarchy on the signed layouts (``runs/012-flat-timing.rst``).
-Inside a partition and inside the top the two readings are the same. Through
-every pin of the partitions, on the worst path between a top register and a
-partition register, the top's sign-off reads at most 0.7 ps more setup
-slack than flat and at most 2.5 ps more hold slack, the latter on five
-output pins of the final revision. On the sample streams' paths from the
-block's pins into a partition the views are pessimistic, by up to 8 ps at SS,
-because a view loads the pin's driver with the partition's whole net as one
-capacitance.
+of the whole hierarchy on the signed layouts (``make flat-record flat-pins``
+in the clean rebuild of commit 5cd4552; ``runs/012-flat-timing.rst`` explains
+the reading). Inside a partition and inside the top the two readings are the
+same. Through every pin of the partitions, on the worst path between a top
+register and a partition register, the top's sign-off reads at most 0.5 ps
+more setup slack than flat and at most 2.7 ps more hold slack, the latter on
+nine output pins of the final revision (1.5 ps in the base). Elsewhere the
+views are pessimistic, by up to 13 ps on a boundary path.
 
 The block's port budgets count from the mean clock arrival over the top's own
-registers, as the sign-off counts them. Over every register of the hierarchy
-the mean lies earlier, in the final revision by 10.7 ps at SS and 7.2 ps at FF
-(within 2 ps in the base). Against that mean, and counting the reference
-register's early arrival for hold and late arrival for setup, the final
-revision's inputs have up to 13.9 ps less hold and its outputs up to 10.8 ps
-less setup at SS than the budget table shows, and 7.2 / 4.2 ps at FF. The
-block meets them in flat timing.
+registers, as the sign-off counts them, while flat timing counts from every
+register of the hierarchy. On the paths between the block's ports and the
+partitions the top's sign-off therefore reads up to 17.6 ps more hold slack
+at SS than flat in the base and 13.8 ps in the final revision (6.9 and 9.7 ps
+at FF), and up to 12.8 ps more setup slack at SS in the base. The block meets
+them in flat timing.
 
 Keep 3 ps of hold margin at the block's pins when the SoC times the block by
-its views. If it times the ports by the budgets above instead, keep 14 ps more
-hold on the inputs and 11 ps more setup on the outputs, or take the budgets
-from the flat figures of the run record.
+its views. If it times the ports by the budgets above instead, keep 18 ps more
+hold and 13 ps more setup on them, or take the budgets from the flat figures.
 
 Inside the block, ``clk`` reaches each partition's clock pin as below, from
 flat timing at SS (late) and FF (early). The partitions' own port budgets
@@ -431,26 +424,27 @@ figures.
 ========  =========  ========  ================  =============  ======  =============
 revision  partition  corner    at its clock pin  register mean  inside  inside, alone
 ========  =========  ========  ================  =============  ======  =============
-base      u_part0    SS late   331.8             547.3          215.5   232.3
-base      u_part1    SS late   327.2             542.6          215.4   232.3
-base      u_part2    SS late   315.4             532.5          217.1   232.3
-base      u_part3    SS late   320.1             535.5          215.3   232.3
-base      u_part0    FF early  196.5             296.2          99.7    105.2
-base      u_part1    FF early  192.9             292.6          99.7    105.2
-base      u_part2    FF early  181.6             281.6          100.1   105.2
-base      u_part3    FF early  187.9             287.5          99.7    105.2
-final     u_part0    SS late   342.5             570.0          227.5   245.0
-final     u_part1    SS late   334.8             562.1          227.3   245.0
-final     u_part2    SS late   347.0             572.2          225.3   245.0
-final     u_part3    SS late   349.4             574.7          225.3   245.0
-final     u_part0    FF early  203.8             308.4          104.6   110.6
-final     u_part1    FF early  197.7             302.3          104.6   110.6
-final     u_part2    FF early  205.1             309.1          104.0   110.6
-final     u_part3    FF early  207.0             311.1          104.1   110.6
+base      u_part0    SS late   337.6             556.6          219.0   232.3
+base      u_part1    SS late   330.7             548.8          218.1   232.3
+base      u_part2    SS late   320.9             538.9          218.0   232.3
+base      u_part3    SS late   325.1             544.1          219.0   232.3
+base      u_part0    FF early  198.6             300.0          101.4   105.2
+base      u_part1    FF early  193.0             294.0          101.0   105.2
+base      u_part2    FF early  189.0             290.0          101.0   105.2
+base      u_part3    FF early  192.1             293.6          101.5   105.2
+final     u_part0    SS late   328.4             556.8          228.3   245.0
+final     u_part1    SS late   315.6             542.6          227.0   245.0
+final     u_part2    SS late   312.3             540.8          228.5   245.0
+final     u_part3    SS late   323.2             551.8          228.6   245.0
+final     u_part0    FF early  190.1             295.7          105.5   110.6
+final     u_part1    FF early  177.0             281.7          104.6   110.6
+final     u_part2    FF early  181.0             286.6          105.6   110.6
+final     u_part3    FF early  190.0             295.7          105.7   110.6
 ========  =========  ========  ================  =============  ======  =============
 
 "At its clock pin" is the arrival at the first cell inside the partition, and
-"inside" the partition's own tree from there to its registers' mean, in ps, from the run record.
+"inside" the partition's own tree from there to its registers' mean, in ps, from
+``make flat-record`` in the clean rebuild of commit 5cd4552.
 "Inside, alone" is the registers' mean in the partition's own sign-off,
 counted from its clock port, which it drives by a ``BUFx2_ASAP7_75t_R``; that
 cell's 15 to 20 ps is most of the difference.
@@ -482,6 +476,6 @@ Known weaknesses
   the sign-off command are met.
 - The partition's IR drop is taken with ideal supplies at its M6 pins. The
   top's drop at those pins adds to it, 2.16% in all against 3% in the base
-  revision and 2.21% in the final.
-- Software cannot tell release 1.0 of the base revision from release 1.1,
-  because ``ID`` reads the same in both.
+  revision and 2.25% in the final.
+- Software cannot tell one release of a revision from another, because
+  ``ID`` reads the same in all of them.

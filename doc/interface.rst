@@ -14,7 +14,10 @@ rising edge of ``clk``. APB is on ``pclk``.
 ===============================  =====  ======  ==========================================
 port                             dir    width   meaning
 ===============================  =====  ======  ==========================================
-``clk``                          in     1       core clock, 888.8 ps
+``clk``                          in     1       core clock, 888.8 ps; in the functional
+                                                mode the base revision supports periods
+                                                from 0.8888 to 4 ns, and the final
+                                                revision any ratio to ``pclk``
 ``rst_n``                        in     1       core reset, low active, asynchronous assert
 ``pclk``                         in     1       APB clock, 10 ns, asynchronous to ``clk``
 ``preset_n``                     in     1       APB reset, low active, asynchronous assert
@@ -22,7 +25,8 @@ port                             dir    width   meaning
 ``smpN_ready``                   out    1       stream N can take a sample
 ``smpN_chan``                    in     3       channel tag, 0 .. CHANNELS - 1
 ``smpN_data``                    in     24      I in [23:12], Q in [11:0], two's complement
-``fire``                         in     1       firing strobe, high for one cycle
+``fire``                         in     1       firing strobe; each ``clk`` edge at which
+                                                it is high is one strobe
 ``bf_valid``                     out    1       link beat valid
 ``bf_ready``                     in     1       beamformer takes the beat
 ``bf_last``                      out    1       last beat of a frame
@@ -76,8 +80,10 @@ after ``CMD.REALIGN``, and the first strobe after either is firing 0.
 ============================================  ==============================================
 case                                          outcome
 ============================================  ==============================================
-strobe, no firing open, none pending          the next firing opens; ``smpN_ready`` can rise
-                                              from 4 cycles after the strobe and rises by 12
+strobe, no firing open, none pending          the next firing opens; counting the ``clk``
+                                              edge at which ``fire`` is high as edge 0,
+                                              ``smpN_ready`` is first high at an edge from 4
+                                              to 12
 strobe while a firing is open                 held as pending; ``ERR_STROBE.OVERRUN`` + 1;
                                               the firing opens when the current one closes
 strobe while one is pending                   dropped; ``ERR_STROBE.DROPPED`` + 1; the pending
@@ -100,7 +106,9 @@ second strobe during that exchange            dropped, as any strobe while one i
 
 A firing is open from its start until every partition has taken all its
 samples and emptied its pipeline, and in firing 3 also until the beat with
-``bf_last`` has been taken.
+``bf_last`` has been taken. It closes at most 11 ``clk`` cycles after its last
+sample is taken (16 if a stream broke its contract in that firing), and firing
+3 at most 1 cycle after its last beat is taken.
 
 Beamformer link
 ---------------
@@ -123,11 +131,19 @@ Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 1.
 event                               outcome
 ==================================  ===========================================================
 ``rst_n`` falls                     ``smpN_ready`` and ``bf_valid`` fall at once, without a
-                                    clock; no transfer happens while ``rst_n`` is low
+                                    clock; however short the pulse, no transfer happens until
+                                    the next firing (``smpN_ready`` stays low until a new
+                                    firing opens, and ``bf_valid`` until a new firing 3 sends
+                                    its first beat)
 ``rst_n`` low                       the firing in progress is abandoned; the sequencer, error
                                     counters and ``STATUS`` return to reset values; APB
                                     registers keep their values and APB keeps working
-edges 1 to 4 after ``rst_n`` rises  ``fire`` is ignored
+command in flight when ``rst_n``    dropped; the core reset sets ``ALIGNED``, makes the next
+falls                               strobe firing 0 and clears the counters, as the commands
+                                    would. A ``CMD`` write while ``rst_n`` is low is carried
+                                    out after the reset
+edges 1 to 4 after ``rst_n`` rises  ``fire`` is ignored; the reset gates on ``smpN_ready`` and
+                                    ``bf_valid`` release after edge 4
 edge 5 and later                    ``fire`` is taken; it starts firing 0 once the core side
                                     has received the configuration (at most 2 us)
 ==================================  ===========================================================
@@ -147,7 +163,10 @@ edge 3 and later                    ``apb_ready`` high in every access phase; an
 ==================================  ===========================================================
 
 After an APB reset the reset values of ``CTRL`` and ``CHAN_EN`` are sent to the
-core side and take effect at the next firing-0 start.
+core side and take effect at the first firing-0 start after that exchange has
+ended (``CONFIG_BUSY`` reads 0). An earlier firing goes on with the
+configuration it had. A command in flight at an APB reset is carried out or
+dropped (order is free), never twice.
 
 APB
 ---
@@ -165,7 +184,13 @@ offset   name            type  reset         fields
 0x004    ``CTRL``        RW    0x00000003    [1:0] ``CORR_SCALE``, [5:4] ``READOUT_SHIFT``
 0x008    ``CHAN_EN``     RW    0xFFFFFFFF    bit 8p + c enables channel c of ``u_partp``
 0x00C    ``CMD``         W     0x00000000    [0] ``REALIGN``, [1] ``CLEAR_ERR``; write 1 to
-                                             request; reads 1 while the request is in flight
+                                             request; reads 1 while the request is in
+                                             flight. Outside a reset a command acts on the
+                                             core side within 13 ``clk`` plus 8 ``pclk``
+                                             cycles of its write, or 5 ``clk`` plus 1
+                                             ``pclk`` if no other command is in flight,
+                                             and ``CMD`` reads 0 within 8 ``pclk`` plus 3
+                                             ``clk`` cycles after that
 0x010    ``STATUS``      RO    0x00000000    [0] ``ALIGNED``, [1] ``FIRING_OPEN``,
                                              [3:2] ``FIRING``, [4] ``PENDING``,
                                              [5] ``CONFIG_BUSY``, [15:8] ``FRAMES``
@@ -184,12 +209,18 @@ only. ``STATUS.FIRING`` is the index of the open firing, and with no firing
 open the index that the next strobe starts. ``STATUS.ALIGNED`` is 1 after a
 core reset, so ``STATUS`` reads 0x00000001 once the copy has been refreshed.
 ``STATUS.CONFIG_BUSY`` is 1 from a write of ``CTRL`` or ``CHAN_EN``, or from
-either reset, until the core side has taken the configuration.
+either reset, until the core side has taken the configuration. In the base
+revision an access that ends at the fourth ``pclk`` edge after the third ``clk``
+edge after ``rst_n`` falls, or later, reads ``CONFIG_BUSY`` as 1 until the
+exchange after the reset has ended; an earlier one may read 0.
 
 ``STATUS`` (other than ``CONFIG_BUSY``), ``ERR_STROBE`` and ``ERR_ORDER`` are
 copies of core-side state that are refreshed continuously, so a read may be up
-to 1 us old. After a core reset they read their reset values within 1 us.
-While ``rst_n`` is low they keep their last values.
+to 1 us old at the rated clocks, and at most 9 ``clk`` plus 12 ``pclk`` cycles
+at any ``clk`` that the revision supports. After a core reset they read their
+reset values within 1 us at the rated clocks, and within 133 ``clk`` plus 4
+``pclk`` cycles of the rise of ``rst_n`` at any supported ``clk``. While
+``rst_n`` is low they keep their last values.
 
 Requests that meet
 ------------------
@@ -215,9 +246,11 @@ arrives to its last write into the partitions)    whole; a start before the snap
                                                   whole, and the new one applies from the
                                                   next frame
 strobe while the core side writes a               the firing starts when the write ends;
-configuration                                     ``smpN_ready`` still rises within 12 cycles
-                                                  of the strobe, because the gates that the
-                                                  firing needs are already open for the write
+configuration                                     counting the ``clk`` edge at which ``fire``
+                                                  is high as edge 0, ``smpN_ready`` is still
+                                                  first high by edge 12, because the gates that
+                                                  the firing needs are already open for the
+                                                  write
 write to ``CTRL`` or ``CHAN_EN`` during a         stored; applies from the next firing-0 start,
 firing                                            never in the middle of a frame
 two writes before an exchange ends                the last value is sent; every value that has
@@ -303,7 +336,8 @@ offset   name            type  reset         fields
 
 The words from 0x480 to 0x4FC read zero and ignore writes without an error.
 At six channels a partition's words for channels 6 and 7 are stored and read
-back but not sent.
+back but not sent, and in both revisions ``CHAN_EN`` bits 8p + 6 and 8p + 7
+are stored and read back but have no effect.
 A ``COEF`` word keeps bits [9:0] and [25:16] of the write and reads the other
 bits as zero, so a field is not sign-extended on read, and a value outside
 [-512, 511] written to a field keeps only its low 10 bits (600 is stored as
@@ -362,11 +396,6 @@ APB reset while an exchange is in flight          the exchange in flight ends wi
                                                   ``COEF`` as they stand then, which are the
                                                   reset values unless software has written
                                                   them since
-command in flight when ``rst_n`` falls            dropped; the core reset sets ``ALIGNED``,
-                                                  makes the next strobe firing 0 and clears the
-                                                  counters, as the commands would. A ``CMD``
-                                                  write while ``rst_n`` is low is sent once the
-                                                  core side is out of reset
 ``rst_n`` falls                                   an access that ends at the second ``pclk`` edge
                                                   after the fall or later reads
                                                   ``STATUS.CONFIG_BUSY`` as 1 until the exchange
@@ -375,8 +404,9 @@ command in flight when ``rst_n`` falls            dropped; the core reset sets `
 ``COEF`` write that ends in the ``pclk`` cycle    the exchange carries the old or the new word
 in which an exchange loads its snapshot           (order is free)
 strobe while the core side writes a               the firing starts when the write ends;
-configuration                                     ``smpN_ready`` rises within 22 cycles of the
-                                                  strobe (12 in the base)
+configuration                                     counting the ``clk`` edge at which ``fire``
+                                                  is high as edge 0, ``smpN_ready`` is first
+                                                  high by edge 22 (12 in the base)
 ================================================  ==============================================
 
 Between the top and a partition, ``cfg_addr`` 0x10 + ``c`` writes channel
@@ -384,3 +414,8 @@ Between the top and a partition, ``cfg_addr`` 0x10 + ``c`` writes channel
 effect at the next ``seq_start`` with ``seq_firing`` = 0. A core reset sets
 every coefficient to unity. After ``res_hold`` is seen high the partition
 takes no new sample, and at most 7 more results leave it (6 in the base).
+
+The two correction stages make a firing close at most 13 ``clk`` cycles after
+its last sample is taken (20 if a stream broke its contract in that firing).
+After a core reset the status copies read their reset values within 9 ``clk``
+plus 7 ``pclk`` cycles of the rise of ``rst_n``.

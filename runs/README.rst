@@ -52,6 +52,12 @@ b83a4cc     mts_part        clean build   +26.2    0          +9.3       0      
 b83a4cc     troilite_mts    clean build   +35.0    0          +10.0      0         0      21,941, 4,183 um2
 b83a4cc     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
 b83a4cc     troilite_mts_f  clean build   +40.3    0          +6.9       0         0      24,882, 4,861 um2
+bc6fc25     troilite_mts    routed        +12.6    0          +9.3       0         -      22,737, 4,238 um2
+bc6fc25     troilite_mts_f  routed        +31.2    0          +11.8      0         -      25,882, 4,910 um2
+5cd4552     mts_part        clean build   +26.2    0          +9.3       0         0      14,215, 2,640 um2
+5cd4552     troilite_mts    clean build   +39.8    0          +9.5       0         0      22,737, 4,238 um2
+5cd4552     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
+5cd4552     troilite_mts_f  clean build   +42.8    0          +11.4      0         0      25,882, 4,910 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The first trial placement ran before the SRAM keep-out went from 2 to 4 um
@@ -96,11 +102,17 @@ Records:
   traces of every difference to the extraction, the views' pin model and the
   ports' reference, the views and port budgets of release 1.4, and the
   flow's final report in the sign-off's modes
+- ``013-release-1.5.rst``: the short core reset that opened the ports early,
+  the command written before a core reset, ``fire``'s pin, their tests, both
+  tops laid out anew and their sign-off
 
 ``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6,
-6557641, 86cb5fc and b83a4cc are the sign-off runs of ``make signoff`` in a
-clean clone of that commit, recorded with ``--record``; ``runs/signoff.csv``
-holds the figures of b83a4cc. Its layouts are 86cb5fc's, and only the base
+6557641, 86cb5fc, b83a4cc and 5cd4552 are the sign-off runs of ``make
+signoff`` in a clean clone of that commit, recorded with ``--record``;
+``runs/signoff.csv`` holds the figures of 5cd4552, whose partitions' layouts
+are b83a4cc's and whose tops are laid out anew. The rows of bc6fc25 are the
+flow's own final reports of the new tops (router's extraction). The layouts of
+b83a4cc are 86cb5fc's, and only the base
 partition's slacks moved, with the port budgets that the routed tops present;
 the rest of the figures equal 86cb5fc's but for the tops' power at the
 workload, which moved by under 0.01 mW (229.795 and 231.579 mW against 229.802
