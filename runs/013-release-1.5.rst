@@ -179,8 +179,9 @@ it again, and ``make checks-test`` of d4619bc in the same build passed every
 test. ``make signoff`` therefore ended with an error, for that test and for
 ``check-view-flat`` in the final revision; every other own check and the
 frozen-floorplan check passed. ``signoff run --release`` on the same rebuild,
-each in a folder of its own, RELEASE_RUNS. ``make ci`` passed in a fresh clone of 5cd4552 in 12 minutes
-58 seconds, beside the rebuild.
+each in a folder of its own, gave SIGNOFF PASS on all four configurations.
+``make ci`` passed in a fresh clone of 5cd4552 in 12 minutes 58 seconds,
+beside the rebuild.
 
 What was not checked: the three new bench runs at six channels run only by
 hand; the partitions were not laid out again; the two ways of a command
