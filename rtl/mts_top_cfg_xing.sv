@@ -3,12 +3,14 @@
 // is up, and the core side copies it once the synchronized request arrives, then
 // acknowledges. A snapshot is sent after every write, after the APB reset and whenever
 // the core side asks for one. Only the request and acknowledge bits are synchronized.
-// The core reset abandons a command exchange on both sides and drops a command that is
-// still pending when it falls.
+// The core reset abandons a command exchange on both sides, and each fall of rst_n drops
+// every command written before it.
 module mts_top_cfg_xing (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        core_rst_pclk_n,
+  input  logic        rst_sync_pclk_n,
+  input  logic        rst_level_pclk,
   input  logic [1:0]  corr_scale,
   input  logic [1:0]  readout_shift,
   input  logic [31:0] chan_en,
@@ -122,25 +124,43 @@ module mts_top_cfg_xing (
 
   // commands, APB side
   logic [1:0] cmd_pending_q;
+  logic [1:0] cmd_new_q;
+  logic [1:0] cmd_late_q;
   logic [1:0] cmd_hold_q;
+  logic       rst_level_q;
   logic       cmd_send;
-  logic       core_rst_seen_q;
-  logic       cmd_drop;
+  logic       cmd_fall;
 
   assign cmd_send = apb_rst_n & core_rst_pclk_n & ~cmd_req_q & ~cmd_ack_sync
                   & (|cmd_pending_q);
 
-  // A command written before the core reset falls is dropped at the first pclk edge after
-  // the fall. One written while the reset is low stays pending and is sent after it.
+  // Commands written while rst_sync_pclk_n is high wait in cmd_pending_q, which every fall
+  // of rst_n clears at once. Those written while it is low (rst_n low, or high for under
+  // two pclk edges) wait in cmd_late_q, one edge behind cmd_new_q, and move into
+  // cmd_pending_q once it is high. A release that a fall cancels before that edge is
+  // seen as rst_n high at the edges three and two before with the synchronizer low again
+  // (cmd_fall), and the writes up to the second of those edges are dropped.
   always_ff @(posedge pclk) begin
-    core_rst_seen_q <= core_rst_pclk_n;
+    rst_level_q <= rst_level_pclk;
   end
 
-  assign cmd_drop = core_rst_seen_q & ~core_rst_pclk_n;
+  assign cmd_fall = rst_level_q & rst_level_pclk & ~rst_sync_pclk_n;
+
+  always_ff @(posedge pclk or negedge rst_sync_pclk_n) begin
+    if (!rst_sync_pclk_n) cmd_pending_q <= '0;
+    else if (!apb_rst_n)  cmd_pending_q <= '0;
+    else                  cmd_pending_q <= cmd_written | cmd_new_q | cmd_late_q
+                                         | (cmd_pending_q & {2{~cmd_send}});
+  end
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) cmd_pending_q <= '0;
-    else            cmd_pending_q <= cmd_written | (cmd_pending_q & {2{~cmd_send & ~cmd_drop}});
+    if (!apb_rst_n || rst_sync_pclk_n) begin
+      cmd_new_q  <= '0;
+      cmd_late_q <= '0;
+    end else begin
+      cmd_new_q  <= cmd_written;
+      cmd_late_q <= cmd_new_q | (cmd_late_q & {2{~cmd_fall}});
+    end
   end
 
   always_ff @(posedge pclk) begin
@@ -153,7 +173,8 @@ module mts_top_cfg_xing (
     if (cmd_send) cmd_hold_q <= cmd_pending_q;
   end
 
-  assign cmd_busy = cmd_pending_q | (cmd_hold_q & {2{cmd_req_q | cmd_ack_sync}});
+  assign cmd_busy = cmd_pending_q | cmd_new_q | cmd_late_q
+                  | (cmd_hold_q & {2{cmd_req_q | cmd_ack_sync}});
 
   // commands, core side
   logic cmd_capture;

@@ -18,6 +18,8 @@ module mts_top_reset (
   output logic       link_rst_n,
   output logic       apb_rst_n,
   output logic       core_rst_pclk_n,
+  output logic       rst_sync_pclk_n,
+  output logic       rst_level_pclk,
   output logic       cmd_rst_n
 );
 
@@ -55,6 +57,21 @@ module mts_top_reset (
     .clk         (pclk),
     .rst_n_async (preset_n),
     .rst_n_sync  (apb_rst_n)
+  );
+
+  // rst_n on pclk for the commands: a reset synchronizer, and the level sampled as data,
+  // which still shows a release that the next fall has cleared from the synchronizer
+  mts_reset_sync u_rst_pclk_sync (
+    .clk         (pclk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_sync_pclk_n)
+  );
+
+  mts_sync u_rst_level_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (rst_n),
+    .q     (rst_level_pclk)
   );
 
   // Core reset pipeline. The datapath stage has a copy for each collector and one for

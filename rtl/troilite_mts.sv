@@ -67,6 +67,8 @@ module troilite_mts #(
   logic [3:0] collect_rst_n;
   logic       link_rst_n;
   logic       core_rst_pclk_n;
+  logic       rst_sync_pclk_n;
+  logic       rst_level_pclk;
   logic       cmd_rst_n;
   logic       apb_rst_n;
 
@@ -84,6 +86,8 @@ module troilite_mts #(
     .link_rst_n        (link_rst_n),
     .apb_rst_n         (apb_rst_n),
     .core_rst_pclk_n   (core_rst_pclk_n),
+    .rst_sync_pclk_n   (rst_sync_pclk_n),
+    .rst_level_pclk    (rst_level_pclk),
     .cmd_rst_n         (cmd_rst_n)
   );
 
@@ -140,6 +144,8 @@ module troilite_mts #(
     .pclk               (pclk),
     .apb_rst_n          (apb_rst_n),
     .core_rst_pclk_n    (core_rst_pclk_n),
+    .rst_sync_pclk_n    (rst_sync_pclk_n),
+    .rst_level_pclk     (rst_level_pclk),
     .corr_scale         (corr_scale),
     .readout_shift      (readout_shift),
     .chan_en            (chan_en),

@@ -183,6 +183,19 @@ reason = "the core reset, asserted asynchronously and released through its own s
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_pclk_sync.stage_q"]
+modes = ["func"]
+reason = "rst_n's own reset synchronizer on pclk for the commands: cleared at once by each fall of rst_n, it clears the commands written before it, and it releases two pclk edges after rst_n rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_reset.u_rst_level_sync.stage_q"]
+reason = "rst_n sampled on pclk as a level for the commands, which still shows a release that a fall has cleared from the commands' reset synchronizer before the next edge"
+
+[[crossing]]
+scheme = "reset"
 from = ["preset_n"]
 to = ["u_reset.u_apb_reset_sync.stage_q"]
 modes = ["func"]

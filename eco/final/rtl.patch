@@ -1,6 +1,6 @@
 diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
---- a/rtl/mts_part.sv	2026-12-23 19:25:23.108034303 +0000
-+++ b/rtl/mts_part.sv	2026-12-23 19:25:23.115846977 +0000
+--- a/rtl/mts_part.sv	2026-12-24 02:19:00.848182672 +0000
++++ b/rtl/mts_part.sv	2026-12-24 02:19:00.852958521 +0000
 @@ -1,6 +1,7 @@
  // Troilite-MTS partition for one sample stream of CHANNELS channels.
 -// Each accepted sample shifts its channel's history, and the 16-sample window is
@@ -130,7 +130,7 @@ diff -ruN a/rtl/mts_part.sv b/rtl/mts_part.sv
    // correlator bank and scale
 diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 --- a/rtl/mts_part_correction.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mts_part_correction.sv	2026-12-23 19:25:23.116130868 +0000
++++ b/rtl/mts_part_correction.sv	2026-12-24 02:19:00.852211363 +0000
 @@ -0,0 +1,90 @@
 +// Gain and phase correction of each sample ahead of the history. A sample stays in the
 +// ingress register for two cycles, and one pair of multipliers serves both: the first
@@ -223,8 +223,8 @@ diff -ruN a/rtl/mts_part_correction.sv b/rtl/mts_part_correction.sv
 +
 +endmodule
 diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
---- a/rtl/mts_part_history.sv	2026-12-23 19:25:23.108164346 +0000
-+++ b/rtl/mts_part_history.sv	2026-12-23 19:25:23.116350820 +0000
+--- a/rtl/mts_part_history.sv	2026-12-24 02:19:00.848360715 +0000
++++ b/rtl/mts_part_history.sv	2026-12-24 02:19:00.852994749 +0000
 @@ -1,6 +1,6 @@
  // Sample history of every channel and the window snapshot for the correlator.
  // A channel's history is clocked only on its own samples and at a firing start, when
@@ -290,8 +290,8 @@ diff -ruN a/rtl/mts_part_history.sv b/rtl/mts_part_history.sv
  
  endmodule
 diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
---- a/rtl/mts_part_ingress.sv	2026-12-23 19:25:23.108238095 +0000
-+++ b/rtl/mts_part_ingress.sv	2026-12-23 19:25:23.116548590 +0000
+--- a/rtl/mts_part_ingress.sv	2026-12-24 02:19:00.848415888 +0000
++++ b/rtl/mts_part_ingress.sv	2026-12-24 02:19:00.852323793 +0000
 @@ -1,8 +1,8 @@
  // Sample ingress of the partition. Samples are taken into port registers, where each
  // one gets its channel's range count as its range index and is checked against the
@@ -334,8 +334,8 @@ diff -ruN a/rtl/mts_part_ingress.sv b/rtl/mts_part_ingress.sv
      ing_range <= head_range;
      ing_data  <= head_data & {24{|(chan_enable & head_select)}};
 diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
---- a/rtl/mts_part_sequencing.sv	2026-12-23 19:25:23.108331559 +0000
-+++ b/rtl/mts_part_sequencing.sv	2026-12-23 19:25:23.116852439 +0000
+--- a/rtl/mts_part_sequencing.sv	2026-12-24 02:19:00.848521636 +0000
++++ b/rtl/mts_part_sequencing.sv	2026-12-24 02:19:00.852358879 +0000
 @@ -1,33 +1,40 @@
  // Firing sequencing, configuration and pipeline stage tracking of the partition.
  // A start opens the firing, and seq_done toggles once every channel has its last
@@ -486,8 +486,8 @@ diff -ruN a/rtl/mts_part_sequencing.sv b/rtl/mts_part_sequencing.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
---- a/rtl/mts_top_apb.sv	2026-12-23 19:25:23.108545009 +0000
-+++ b/rtl/mts_top_apb.sv	2026-12-23 19:25:23.117405043 +0000
+--- a/rtl/mts_top_apb.sv	2026-12-24 02:19:00.848889895 +0000
++++ b/rtl/mts_top_apb.sv	2026-12-24 02:19:00.852427357 +0000
 @@ -1,38 +1,41 @@
  // APB slave with the register map. Every access ends in its first access-phase cycle
  // once the APB side is out of reset, and read data and the error response are decoded
@@ -629,8 +629,8 @@ diff -ruN a/rtl/mts_top_apb.sv b/rtl/mts_top_apb.sv
  
    assign apb_rdata = read_value & {32{apb_sel & ~apb_write}};
 diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
---- a/rtl/mts_top_cfg_write.sv	2026-12-23 19:25:23.108638594 +0000
-+++ b/rtl/mts_top_cfg_write.sv	2026-12-23 19:25:23.117655011 +0000
+--- a/rtl/mts_top_cfg_write.sv	2026-12-24 02:19:00.848938807 +0000
++++ b/rtl/mts_top_cfg_write.sv	2026-12-24 02:19:00.852657708 +0000
 @@ -1,26 +1,30 @@
  // Core-side configuration writer. A new snapshot opens every partition's root gate,
  // and once the gates have been open for two cycles it writes the channel enables
@@ -801,9 +801,9 @@ diff -ruN a/rtl/mts_top_cfg_write.sv b/rtl/mts_top_cfg_write.sv
  
  endmodule
 diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
---- a/rtl/mts_top_cfg_xing.sv	2026-12-23 19:28:47.247043930 +0000
-+++ b/rtl/mts_top_cfg_xing.sv	2026-12-23 19:35:28.428275585 +0000
-@@ -1,32 +1,40 @@
+--- a/rtl/mts_top_cfg_xing.sv	2026-12-24 02:19:00.848993359 +0000
++++ b/rtl/mts_top_cfg_xing.sv	2026-12-24 02:19:00.853027380 +0000
+@@ -1,34 +1,42 @@
  // Configuration and command crossing from pclk to clk, each a four-phase handshake.
 -// The APB side holds a snapshot of CTRL and CHAN_EN (or the CMD bits) while its request
 -// is up, and the core side copies it once the synchronized request arrives, then
@@ -814,10 +814,10 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 +// straight from the snapshot, and it acknowledges when the writer has finished. A
 +// snapshot is sent after every write that asks for one, after the APB reset and whenever
  // the core side asks for one. Only the request and acknowledge bits are synchronized.
--// The core reset abandons a command exchange on both sides and drops a command that is
--// still pending when it falls.
-+// Only the core reset abandons an exchange, on both sides, and it drops a command that is
-+// still pending when it falls. The APB reset leaves a request in flight to finish, so the
+-// The core reset abandons a command exchange on both sides, and each fall of rst_n drops
+-// every command written before it.
++// Only the core reset abandons an exchange, on both sides, and each fall of rst_n drops
++// every command written before it. The APB reset leaves a request in flight to finish, so the
 +// snapshot under it stays still until it is acknowledged.
 +// core_rst_pclk_n covers the whole core reset on the APB side, and core_rst_n releases
 +// only after the APB side has seen it.
@@ -825,6 +825,8 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 -  input  logic        pclk,
 -  input  logic        apb_rst_n,
 -  input  logic        core_rst_pclk_n,
+-  input  logic        rst_sync_pclk_n,
+-  input  logic        rst_level_pclk,
 -  input  logic [1:0]  corr_scale,
 -  input  logic [1:0]  readout_shift,
 -  input  logic [31:0] chan_en,
@@ -846,6 +848,8 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 +  input  logic              pclk,
 +  input  logic              apb_rst_n,
 +  input  logic              core_rst_pclk_n,
++  input  logic              rst_sync_pclk_n,
++  input  logic              rst_level_pclk,
 +  input  logic              scan_en,
 +  input  logic [1:0]        corr_scale,
 +  input  logic [1:0]        readout_shift,
@@ -870,7 +874,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
  );
  
    // synchronizers
-@@ -49,7 +57,7 @@
+@@ -51,7 +59,7 @@
  
    mts_sync u_cfg_ack_sync (
      .clk   (pclk),
@@ -879,7 +883,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
      .d     (cfg_ack_q),
      .q     (cfg_ack_sync)
    );
-@@ -63,7 +71,7 @@
+@@ -65,7 +73,7 @@
  
    mts_sync u_cmd_req_sync (
      .clk   (clk),
@@ -888,7 +892,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
      .d     (cmd_req_q),
      .q     (cmd_req_sync)
    );
-@@ -76,50 +84,65 @@
+@@ -78,50 +86,65 @@
    );
  
    // configuration, APB side
@@ -972,8 +976,8 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
 +
    // commands, APB side
    logic [1:0] cmd_pending_q;
-   logic [1:0] cmd_hold_q;
-@@ -144,9 +167,9 @@
+   logic [1:0] cmd_new_q;
+@@ -164,9 +187,9 @@
    end
  
    always_ff @(posedge pclk) begin
@@ -986,7 +990,7 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
    end
  
    always_ff @(posedge pclk) begin
-@@ -161,7 +184,7 @@
+@@ -182,7 +205,7 @@
    assign cmd_capture = cmd_req_sync & ~cmd_ack_q;
  
    always_ff @(posedge clk) begin
@@ -996,18 +1000,18 @@ diff -ruN a/rtl/mts_top_cfg_xing.sv b/rtl/mts_top_cfg_xing.sv
        cmd_realign <= 1'b0;
        cmd_clear   <= 1'b0;
 diff -ruN a/rtl/mts_top_reset.sv b/rtl/mts_top_reset.sv
---- a/rtl/mts_top_reset.sv	2026-12-23 19:26:58.305110565 +0000
-+++ b/rtl/mts_top_reset.sv	2026-12-23 19:35:18.327506486 +0000
-@@ -18,7 +18,7 @@
-   output logic       link_rst_n,
-   output logic       apb_rst_n,
+--- a/rtl/mts_top_reset.sv	2026-12-24 02:19:00.849175109 +0000
++++ b/rtl/mts_top_reset.sv	2026-12-24 02:19:00.853066854 +0000
+@@ -20,7 +20,7 @@
    output logic       core_rst_pclk_n,
+   output logic       rst_sync_pclk_n,
+   output logic       rst_level_pclk,
 -  output logic       cmd_rst_n
 +  output logic       cfg_rst_n
  );
  
    // synchronizers
-@@ -80,10 +80,13 @@
+@@ -97,10 +97,13 @@
    assign collect_rst_n  = collect_q;
    assign link_rst_n     = link_q;
  
@@ -1025,7 +1029,7 @@ diff -ruN a/rtl/mts_top_reset.sv b/rtl/mts_top_reset.sv
    logic core_out_n;
    logic release_q;
  
-@@ -108,6 +111,6 @@
+@@ -125,6 +128,6 @@
      .q     (release_q)
    );
  
@@ -1034,8 +1038,8 @@ diff -ruN a/rtl/mts_top_reset.sv b/rtl/mts_top_reset.sv
  
  endmodule
 diff -ruN a/rtl/mts_top_status_xing.sv b/rtl/mts_top_status_xing.sv
---- a/rtl/mts_top_status_xing.sv	2026-12-23 19:25:23.109020629 +0000
-+++ b/rtl/mts_top_status_xing.sv	2026-12-23 19:25:23.118323342 +0000
+--- a/rtl/mts_top_status_xing.sv	2026-12-24 02:19:00.849379742 +0000
++++ b/rtl/mts_top_status_xing.sv	2026-12-24 02:19:00.852787190 +0000
 @@ -1,9 +1,10 @@
  // Status crossing from clk to pclk. The core side takes a snapshot of its status and
  // counters and raises a request, the APB side copies it into its mirror and
@@ -1121,24 +1125,26 @@ diff -ruN a/rtl/mts_top_status_xing.sv b/rtl/mts_top_status_xing.sv
  
  endmodule
 diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
---- a/rtl/troilite_mts.sv	2026-12-23 19:34:16.531858873 +0000
-+++ b/rtl/troilite_mts.sv	2026-12-23 19:25:23.118551439 +0000
-@@ -66,9 +66,9 @@
+--- a/rtl/troilite_mts.sv	2026-12-24 02:19:00.849428013 +0000
++++ b/rtl/troilite_mts.sv	2026-12-24 02:19:00.852917905 +0000
+@@ -66,11 +66,11 @@
    logic       datapath_rst_n;
    logic [3:0] collect_rst_n;
    logic       link_rst_n;
--  logic       core_rst_pclk_n;
++  logic       apb_rst_n;
+   logic       core_rst_pclk_n;
+   logic       rst_sync_pclk_n;
+   logic       rst_level_pclk;
 -  logic       cmd_rst_n;
-   logic       apb_rst_n;
-+  logic       core_rst_pclk_n;
+-  logic       apb_rst_n;
 +  logic       cfg_rst_n;
  
    mts_top_reset u_reset (
      .clk               (clk),
-@@ -84,23 +84,25 @@
-     .link_rst_n        (link_rst_n),
-     .apb_rst_n         (apb_rst_n),
+@@ -88,23 +88,25 @@
      .core_rst_pclk_n   (core_rst_pclk_n),
+     .rst_sync_pclk_n   (rst_sync_pclk_n),
+     .rst_level_pclk    (rst_level_pclk),
 -    .cmd_rst_n         (cmd_rst_n)
 +    .cfg_rst_n         (cfg_rst_n)
    );
@@ -1171,7 +1177,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .apb_sel       (apb_sel),
      .apb_enable    (apb_enable),
      .apb_write     (apb_write),
-@@ -112,6 +114,7 @@
+@@ -116,6 +118,7 @@
      .corr_scale    (corr_scale),
      .readout_shift (readout_shift),
      .chan_en       (chan_en),
@@ -1179,7 +1185,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .cfg_written   (cfg_written),
      .cmd_written   (cmd_written),
      .cfg_busy      (cfg_busy),
-@@ -127,35 +130,40 @@
+@@ -131,14 +134,16 @@
    );
  
    // configuration and command crossing
@@ -1204,8 +1210,10 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
  
    mts_top_cfg_xing u_cfg_xing (
      .pclk               (pclk),
-     .apb_rst_n          (apb_rst_n),
+@@ -146,22 +151,25 @@
      .core_rst_pclk_n    (core_rst_pclk_n),
+     .rst_sync_pclk_n    (rst_sync_pclk_n),
+     .rst_level_pclk     (rst_level_pclk),
 +    .scan_en            (scan_en),
      .corr_scale         (corr_scale),
      .readout_shift      (readout_shift),
@@ -1230,7 +1238,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .cmd_realign        (cmd_realign),
      .cmd_clear          (cmd_clear)
    );
-@@ -173,13 +181,15 @@
+@@ -179,13 +187,15 @@
      .CHANNELS (CHANNELS)
    ) u_cfg_write (
      .clk           (clk),
@@ -1247,7 +1255,7 @@ diff -ruN a/rtl/troilite_mts.sv b/rtl/troilite_mts.sv
      .window        (cfg_window),
      .writing       (cfg_writing),
      .waiting       (cfg_want),
-@@ -246,13 +256,14 @@
+@@ -252,13 +262,14 @@
    mts_top_status_xing #(
      .WIDTH (77)
    ) u_status_xing (
