@@ -217,7 +217,11 @@ exchange after the reset has ended; an earlier one may read 0.
 ``STATUS`` (other than ``CONFIG_BUSY``), ``ERR_STROBE`` and ``ERR_ORDER`` are
 copies of core-side state that are refreshed continuously, so a read may be up
 to 1 us old at the rated clocks, and at most 9 ``clk`` plus 12 ``pclk`` cycles
-at any ``clk`` that the revision supports. After a core reset they read their
+at any ``clk`` that the revision supports. After an APB reset, a read that ends
+within 11 ``pclk`` plus 7 ``clk`` cycles of the rise of ``preset_n`` may return
+the snapshot that was on its way when ``preset_n`` fell, or one taken within 1
+``pclk`` plus 4 ``clk`` cycles after the fall, however long before that was.
+After a core reset they read their
 reset values within 1 us at the rated clocks, and within 133 ``clk`` plus 4
 ``pclk`` cycles of the rise of ``rst_n`` at any supported ``clk``. While
 ``rst_n`` is low they keep their last values.
