@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=random_order",
       "+test=link_hold",
-      "+test=core_reset,short_reset",
+      "+test=core_reset,short_reset,double_reset",
       "+test=apb_reset",
       "+test=strobes,cmd_reset",
       "+test=enables,cmd_clear_reset",

@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=random_order",
       "+test=link_hold",
-      "+test=core_reset,short_reset",
+      "+test=core_reset,short_reset,double_reset",
       "+test=apb_reset,apb_reset_xing",
       "+test=strobes,cmd_reset",
       "+test=enables,cfg_race",

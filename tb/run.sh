@@ -12,7 +12,7 @@ if [ "$channels" = 8 ]; then
 else
   build=${TB_BUILD:-$root/build/tb_$channels}
 fi
-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset)
+tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset double_reset)
 bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
 
 # design sources: TB_DUT_FILES overrides, packages go first

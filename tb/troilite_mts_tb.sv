@@ -2128,13 +2128,17 @@ module troilite_mts_tb;
     // core resets against open firings, the link and commands
 
     // The module places these resets: a pulse offset_ns after a clk edge,
-    // or a fall delay_ns after the pclk edge that ends an APB write.
+    // a fall delay_ns after the pclk edge that ends an APB write, or a pulse
+    // pclk_fall_ns after a pclk edge.
     bit     pulse_armed = 0;
     bit     pulse_on_beat = 0;
     real    pulse_offset_ns = 0.0;
     real    pulse_width_ns = 0.0;
     bit     fall_armed = 0;
     real    fall_delay_ns = 0.0;
+    bit     pclk_pulse_armed = 0;
+    real    pclk_fall_ns = 0.0;
+    real    pclk_width_ns = 0.0;
 
     // From a fall of rst_n no sample may be taken until a new strobe can
     // have opened a firing, and no beat until a new firing 3.
@@ -2161,6 +2165,31 @@ module troilite_mts_tb;
       pulse_armed = 1;
       @(negedge rst_n);
       restart_streams(next);
+      @(posedge rst_n);
+      core_release_ns = $realtime;
+      core_edge = 0;
+    endtask
+
+    // rst_n low for width_ns from fall_ns after the next pclk edge, to be
+    // called between pclk edges. A command, if given, is written while rst_n
+    // is low from the first pclk edge after the fall, and must read back as
+    // in flight.
+    task pclk_pulse(real fall_ns, real width_ns, mts_frame next, logic [1:0] command = 2'b00);
+      logic [31:0] rdata;
+
+      pclk_fall_ns = fall_ns;
+      pclk_width_ns = width_ns;
+      pclk_pulse_armed = 1;
+      @(negedge rst_n);
+      restart_streams(next);
+      if (command != 2'b00) begin
+        @(posedge pclk);
+        xing_access(1'b1, A_CMD, {30'h0, command}, rdata);
+        xing_access(1'b0, A_CMD, 32'h0, rdata);
+        if ((rdata[1:0] & command) !== command)
+          fail($sformatf("CMD reads %h after a write of %b in the core reset", rdata, command));
+        if (rst_n !== 1'b0) fatal("rst_n rose before the CMD accesses in the core reset ended");
+      end
       @(posedge rst_n);
       core_release_ns = $realtime;
       core_edge = 0;
@@ -2263,17 +2292,23 @@ module troilite_mts_tb;
       reset_watch = 0;
     endtask
 
-    // One REALIGN written delay_ns before rst_n falls. The strobe at edge n
-    // after the release is held until the exchange ends, and then opens
-    // firing 0 of fr. With whole the frame runs to its last beat, otherwise
-    // until firing 0 has closed.
+    // One REALIGN written delay_ns before rst_n falls, and a strobe at edge
+    // n after the release
     task cmd_reset_case(real delay_ns, int n, mts_frame fr, bit whole);
       string what = $sformatf("REALIGN %0.1f ns before the core reset, strobe at edge %0d", delay_ns, n);
-      bit    opened;
-      logic [31:0] st;
 
       cmd_then_reset(32'h0000_0001, delay_ns, fr);
       strobe_at_edge(n, 1, what);
+      held_firing0(what, fr, whole);
+    endtask
+
+    // The strobe just given is held until the exchange after the core reset
+    // ends, and then opens firing 0 of fr. With whole the frame runs to its
+    // last beat, otherwise until firing 0 has closed.
+    task held_firing0(string what, mts_frame fr, bit whole);
+      bit    opened;
+      logic [31:0] st;
+
       fr.strobe_ns[0] = $realtime;
       wait_opened(fr.fseq0, core_release_ns + 2050.0, opened);
       if (!opened) begin
@@ -2305,7 +2340,6 @@ module troilite_mts_tb;
       mts_frame    fr;
       mts_frame    whole;
       mts_frame    after;
-      bit          opened;
       logic [31:0] v;
 
       set_config(2, 1, en);
@@ -2320,41 +2354,50 @@ module troilite_mts_tb;
       cmd_reset_case(1.0, 10, fr, 0);
       foreach (cmd_reset_delays[i]) cmd_reset_case(cmd_reset_delays[i], 6, fr, 0);
 
-      // A REALIGN written while rst_n is low is carried out after the reset.
-      // It clears the strobe held for the exchange, or meets firing 0, which
-      // runs on and leaves firing 0 as the next.
+      // a REALIGN written while rst_n is low is carried out after the reset
       core_reset_assert();
       restart_streams(after);
       apb_wr(A_CMD, 32'h0000_0001);
       apb_rd(A_CMD, v);
       if (v[0] !== 1'b1) fail($sformatf("CMD reads %h after a REALIGN written in the core reset", v));
       core_reset_release();
-      strobe_at_edge(5, 1, "strobe at edge 5 after REALIGN in the core reset");
+      realign_in_reset("REALIGN in the core reset", after, fr);
+      reset_watch = 0;
+    endtask
+
+    // After a REALIGN written while rst_n was low, a strobe at edge 5 after
+    // the release. The REALIGN clears the strobe held for the exchange, or
+    // meets firing 0 of after, which runs on and leaves firing 0 as the next.
+    // Either way one whole frame follows, fr if firing 0 was met.
+    task realign_in_reset(string what, mts_frame after, mts_frame fr);
+      bit opened;
+
+      strobe_at_edge(5, 1, $sformatf("strobe at edge 5 after %s", what));
       after.strobe_ns[0] = $realtime;
       wait_opened(after.fseq0, core_release_ns + 2050.0, opened);
       if (opened) begin
         wait_firing_taken(after.fseq0, 20000.0);
         wait_ns(1100.0);
-        status_expect(1, 0, 0, 0, "REALIGN in the core reset met firing 0", 0, 0);
-        note("REALIGN written in the core reset met firing 0");
+        status_expect(1, 0, 0, 0, $sformatf("%s met firing 0", what), 0, 0);
+        note($sformatf("%s met firing 0", what));
         forget_core_state();
         play_frame(fr, 300.0, 1);
       end else begin
-        status_expect(1, 0, 0, 0, "REALIGN in the core reset cleared the held strobe", 0, 0);
-        note("REALIGN written in the core reset cleared the held strobe");
+        status_expect(1, 0, 0, 0, $sformatf("%s cleared the held strobe", what), 0, 0);
+        note($sformatf("%s cleared the held strobe", what));
         fires_issued = 0;
         opening_strobe_cyc.delete();
-        strobe(1, 1, "strobe after REALIGN in the core reset");
+        strobe(1, 1, $sformatf("strobe after %s", what));
         stray_until_cyc = strobe_cyc + 3;
         after.strobe_ns[0] = $realtime;
         run_frame(after, 300.0, 1, 1);
       end
-      cmd_wait_done("REALIGN written in the core reset", 2'b01);
+
+      cmd_wait_done(what, 2'b01);
       wait_ns(1100.0);
-      apb_expect(A_ERR_ORDER, 32'h0, "no order errors after REALIGN in the core reset");
-      apb_expect(A_ERR_STROBE, 32'h0, "no strobe errors after REALIGN in the core reset");
-      status_expect(1, 0, 0, 1, "one frame after REALIGN in the core reset", 0, 0);
-      reset_watch = 0;
+      apb_expect(A_ERR_ORDER, 32'h0, $sformatf("no order errors after %s", what));
+      apb_expect(A_ERR_STROBE, 32'h0, $sformatf("no strobe errors after %s", what));
+      status_expect(1, 0, 0, 1, $sformatf("one frame after %s", what), 0, 0);
     endtask
 
     // Opens firing 0 of fr, then strobes twice while it is open: OVERRUN and
@@ -2453,6 +2496,154 @@ module troilite_mts_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // two core resets close together
+
+    // second falls, in ns after a pclk edge
+    real double_phases [$] = '{0.5, 3.0, 5.5, 8.0};
+
+    // Two core resets placed on pclk. The first rises 0.3 ns after pclk edge
+    // e0, after 1 ns low, or after 51 ns low with a write of first_command in
+    // it. A command given as between is written to end at edge
+    // e0 + write_edge, on a first pulse of 1 ns only. The second falls
+    // phase_ns after the first pclk edge, from the end of that write on, that
+    // leaves rst_n high for 20 ns or more, and it holds a write of
+    // second_command or lasts 1 ns. For commands a high that misses two
+    // successive pclk edges joins both lows into one reset, hence the 20 ns.
+    // The streams present firing 0 of next from each fall.
+    task double_reset(logic [1:0] first_command, logic [1:0] between, int write_edge, real phase_ns,
+                      logic [1:0] second_command, mts_frame next, string what);
+      int          first_periods = (first_command != 2'b00) ? 5 : 0;
+      int          fall_edge = (write_edge > 1) ? write_edge : 1;
+      real         first_fall_ns = 0.0;
+      real         first_rise_ns = 0.0;
+      real         write_end_ns = 0.0;
+      logic [31:0] rdata;
+
+      while (10.0 * fall_edge + phase_ns - 0.3 < 20.0) fall_edge++;
+      while (apb_busy) @(posedge pclk);
+      apb_busy = 1;
+      @(posedge pclk);
+      #(SETTLE);
+      fork
+        begin
+          pclk_pulse(9.3, 1.0 + 10.0 * first_periods, next, first_command);
+          first_fall_ns = core_assert_ns;
+          first_rise_ns = core_release_ns;
+          repeat (fall_edge - 1) @(posedge pclk);
+          #(SETTLE);
+          pclk_pulse(phase_ns, (second_command != 2'b00) ? 61.0 : 1.0, next, second_command);
+        end
+        begin
+          if (between != 2'b00) begin
+            repeat (write_edge) @(posedge pclk);
+            xing_access(1'b1, A_CMD, {30'h0, between}, rdata);
+            write_end_ns = $realtime;
+          end
+        end
+      join
+      apb_busy = 0;
+
+      note($sformatf("%s: rst_n low from %0.3f to %0.3f ns and from %0.3f to %0.3f ns%s", what, first_fall_ns,
+                     first_rise_ns, core_assert_ns, core_release_ns,
+                     (between != 2'b00) ? $sformatf(", CMD write ended at %0.3f ns", write_end_ns) : ""));
+      if (core_assert_ns - first_rise_ns < 20.0)
+        fail($sformatf("%s: rst_n high for %0.3f ns only between the resets", what, core_assert_ns - first_rise_ns));
+      if (between != 2'b00 && (write_end_ns < first_rise_ns || write_end_ns >= core_assert_ns))
+        fail($sformatf("%s: the CMD write did not end between the resets", what));
+    endtask
+
+    // Strobes at edges 5 and 7 after the second reset: the first is held for
+    // the exchange and the second dropped with it. From 1.1 us after the
+    // release DROPPED reads 1 with the sequencer unaligned and nothing else
+    // counted, and once the exchange has ended no command is left.
+    task drop_after_resets(string what);
+      logic [31:0] v;
+      logic [31:0] st;
+
+      strobe_at_edge(5, 0, $sformatf("%s, strobe at edge 5", what));
+      strobe_at_edge(7, 0, $sformatf("%s, strobe at edge 7", what));
+      wait_until_ns(core_release_ns + 1100.0);
+      while ($realtime < core_release_ns + 2200.0) begin
+        apb_rd(A_ERR_STROBE, v);
+        apb_rd(A_STATUS, st);
+        // STATUS but CONFIG_BUSY and FIRING
+        if (v !== 32'h0001_0000 || (st & 32'hFFFF_FFD3) !== 32'h0) begin
+          fail($sformatf("%s: ERR_STROBE reads %h and STATUS %h after the strobes at edges 5 and 7, want DROPPED 1, ALIGNED 0",
+                         what, v, st));
+          break;
+        end
+      end
+      status_expect(0, 0, 0, 0, $sformatf("%s, after the exchange", what), -1, 0);
+      apb_expect(A_ERR_ORDER, 32'h0, $sformatf("%s: no order errors", what));
+      apb_rd(A_CMD, v);
+      if (v[1:0] !== 2'b00) fail($sformatf("%s: CMD reads %h after the core resets", what, v));
+    endtask
+
+    // Every fall of rst_n drops every command written before it, however
+    // soon after another reset. A command written while rst_n is low is
+    // carried out after that reset.
+    task test_double_reset();
+      logic [31:0] en = 32'hEFFB_FFDF;
+      mts_frame    fr;
+      mts_frame    whole;
+      mts_frame    after;
+      string       what;
+
+      set_config(1, 3, en);
+      fr = random_frame("frame after two core resets", 1, 3, en, 0, 0);
+      whole = random_frame("whole frame after two core resets", 1, 3, en, 0, 0);
+      after = random_frame("frame after REALIGN in the second core reset", 1, 3, en, 0, 0);
+      wait_until_ns(apb_last_write_ns + 2000.0);
+      wait_until_ns(core_release_ns + 2000.0);
+
+      // REALIGN between the resets: the strobe at edge 6 opens firing 0
+      for (int write_edge = 1; write_edge <= 3; write_edge++)
+        foreach (double_phases[i]) begin
+          what = $sformatf("REALIGN ending at edge %0d after the first reset, second fall %0.1f ns after an edge",
+                           write_edge, double_phases[i]);
+          double_reset(2'b00, 2'b01, write_edge, double_phases[i], 2'b00, fr, what);
+          strobe_at_edge(6, 1, what);
+          held_firing0(what, fr, 0);
+        end
+
+      // CLEAR_ERR between the resets: the drop at edge 7 stays counted
+      for (int write_edge = 1; write_edge <= 3; write_edge++)
+        foreach (double_phases[i]) begin
+          what = $sformatf("CLEAR_ERR ending at edge %0d after the first reset, second fall %0.1f ns after an edge",
+                           write_edge, double_phases[i]);
+          double_reset(2'b00, 2'b10, write_edge, double_phases[i], 2'b00, fr, what);
+          drop_after_resets(what);
+        end
+
+      // written in the first reset, still in flight at the second
+      foreach (double_phases[i]) begin
+        what = $sformatf("REALIGN in the first reset, second fall %0.1f ns after an edge", double_phases[i]);
+        double_reset(2'b01, 2'b00, 0, double_phases[i], 2'b00, fr, what);
+        strobe_at_edge(6, 1, what);
+        held_firing0(what, fr, 0);
+        what = $sformatf("CLEAR_ERR in the first reset, second fall %0.1f ns after an edge", double_phases[i]);
+        double_reset(2'b10, 2'b00, 0, double_phases[i], 2'b00, fr, what);
+        drop_after_resets(what);
+      end
+
+      // written in the second reset, with and without one between
+      what = "REALIGN in the second reset";
+      double_reset(2'b00, 2'b00, 0, double_phases[1], 2'b01, after, what);
+      realign_in_reset(what, after, fr);
+      what = "REALIGN between the resets and in the second";
+      double_reset(2'b00, 2'b01, 2, double_phases[3], 2'b01, after, what);
+      realign_in_reset(what, after, fr);
+
+      // A frame after a REALIGN between the resets, checked on the link. It
+      // goes last: a frame that never completes stops the run.
+      what = "REALIGN between the resets, whole frame";
+      double_reset(2'b00, 2'b01, 2, double_phases[1], 2'b00, whole, what);
+      strobe_at_edge(6, 1, what);
+      held_firing0(what, whole, 1);
+      reset_watch = 0;
+    endtask
+
+    // ---------------------------------------------------------------------
 
     task run();
       build_codes();
@@ -2474,6 +2665,7 @@ module troilite_mts_tb;
           "short_reset":  test_short_reset();
           "cmd_reset":    test_cmd_reset();
           "cmd_clear_reset": test_cmd_clear_reset();
+          "double_reset": test_double_reset();
           default:        fail($sformatf("unknown test %s", tests[i]));
         endcase
       ticks(10);
@@ -2578,9 +2770,9 @@ module troilite_mts_tb;
   end
 
   // Finer core resets: a pulse offset after a clk edge (with pulse_on_beat,
-  // only while bf_valid is high), or a fall a set time after the pclk edge
-  // that ends an APB write. o_rst_n follows, so that the drive above leaves
-  // rst_n alone.
+  // only while bf_valid is high), a fall a set time after the pclk edge
+  // that ends an APB write, or a pulse a set time after a pclk edge.
+  // o_rst_n follows, so that the drive above leaves rst_n alone.
   always @(posedge clk) begin
     if (bench != null && bench.pulse_armed) begin
       #(bench.pulse_offset_ns);
@@ -2601,6 +2793,18 @@ module troilite_mts_tb;
       #(bench.fall_delay_ns);
       bench.o_rst_n = 1'b0;
       rst_n = 1'b0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (bench != null && bench.pclk_pulse_armed) begin
+      bench.pclk_pulse_armed = 0;
+      #(bench.pclk_fall_ns);
+      bench.o_rst_n = 1'b0;
+      rst_n = 1'b0;
+      #(bench.pclk_width_ns);
+      bench.o_rst_n = 1'b1;
+      rst_n = 1'b1;
     end
   end
 

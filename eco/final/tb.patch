@@ -1,6 +1,6 @@
 diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
---- a/tb/mts_ref_pkg.sv	2026-12-23 23:36:05.988967252 +0000
-+++ b/tb/mts_ref_pkg.sv	2026-12-23 23:36:06.001846559 +0000
+--- a/tb/mts_ref_pkg.sv	2026-12-24 02:32:50.989984913 +0000
++++ b/tb/mts_ref_pkg.sv	2026-12-24 02:25:34.414721992 +0000
 @@ -115,6 +115,48 @@
      return v;
    endfunction
@@ -153,20 +153,20 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-23 23:36:05.988873987 +0000
-+++ b/tb/run.sh	2026-12-23 23:36:06.001936988 +0000
+--- a/tb/run.sh	2026-12-24 02:32:50.989919891 +0000
++++ b/tb/run.sh	2026-12-24 02:25:44.966536662 +0000
 @@ -12,7 +12,7 @@
  else
    build=${TB_BUILD:-$root/build/tb_$channels}
  fi
--tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset)
-+tests=(workload random_order link_hold core_reset apb_reset,apb_reset_xing strobes enables,cfg_race scales order config_idle coef coef_commit short_reset cmd_reset cmd_clear_reset)
+-tests=(workload random_order link_hold core_reset apb_reset strobes enables scales order config_idle cfg_race apb_reset_xing short_reset cmd_reset cmd_clear_reset double_reset)
++tests=(workload random_order link_hold core_reset apb_reset,apb_reset_xing strobes enables,cfg_race scales order config_idle coef coef_commit short_reset cmd_reset cmd_clear_reset double_reset)
  bench_files=("$root/tb/mts_ref_pkg.sv" "$root/tb/troilite_mts_tb.sv")
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-23 23:36:05.989032153 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-23 23:36:06.001985529 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-24 02:32:50.990036760 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-24 02:32:50.970849325 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
@@ -439,7 +439,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
      endtask
  
      // ---------------------------------------------------------------------
-@@ -2219,6 +2253,7 @@
+@@ -2248,6 +2282,7 @@
        bit          opened;
  
        width = '{0.3, 0.3, period_ns + 0.3};
@@ -447,7 +447,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
        set_config(1, 2, en);
        for (int i = 0; i < 7; i++) fr[i] = random_frame($sformatf("short reset frame %0d", i), 1, 2, en, 0, 0);
        wait_until_ns(apb_last_write_ns + 2000.0);
-@@ -2298,7 +2333,7 @@
+@@ -2333,7 +2368,7 @@
        end
      endtask
  
@@ -456,15 +456,23 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task test_cmd_reset();
        logic [31:0] en = 32'hBFFD_FF7F;
-@@ -2308,6 +2343,7 @@
-       bit          opened;
+@@ -2342,6 +2377,7 @@
+       mts_frame    after;
        logic [31:0] v;
  
 +      load_random_set("REALIGN reset set");
        set_config(2, 1, en);
        fr = random_frame("frame after REALIGN and a core reset", 2, 1, en, 0, 0);
        whole = random_frame("whole frame after REALIGN and a core reset", 2, 1, en, 0, 0);
-@@ -2453,6 +2489,602 @@
+@@ -2589,6 +2625,7 @@
+       mts_frame    after;
+       string       what;
+ 
++      load_random_set("double reset set");
+       set_config(1, 3, en);
+       fr = random_frame("frame after two core resets", 1, 3, en, 0, 0);
+       whole = random_frame("whole frame after two core resets", 1, 3, en, 0, 0);
+@@ -2644,6 +2681,602 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -1067,7 +1075,7 @@ diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
  
      task run();
        build_codes();
-@@ -2469,6 +3101,8 @@
+@@ -2660,6 +3293,8 @@
            "scales":       test_scales();
            "order":        test_order();
            "config_idle":  test_config_idle();
