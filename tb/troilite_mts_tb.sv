@@ -1129,7 +1129,7 @@ module troilite_mts_tb;
       fire_firing(fr3, 1, 1, 0);
       copy_follow(A_ERR_STROBE, 32'hFFFF_FFFF, 32'h0, 32'h0000_0001, 1100.0, "overrun in frame 3");
       wait_firing_taken(fr3.fseq0, 20000.0);
-      copy_follow(A_ERR_ORDER, 32'hFFFF_FFFF, 32'h0, 32'h0000_0700, 1100.0, "order errors in frame 3", 1);
+      copy_follow(A_ERR_ORDER, 32'hFFFF_FFFF, 32'h0, 32'(channels - 1) << 8, 1100.0, "order errors in frame 3", 1);
       wait_until_ns(firing_last_ns(fr3.fseq0) + 1100.0);
       if (firing_taken(fr3.fseq0 + 1)) fatal("firing 1 of frame 3 ended before the second reset");
       core_reset_assert();
@@ -1137,7 +1137,7 @@ module troilite_mts_tb;
       begin_frame(fr4);
       queue_firing(fr4, 0, $realtime);
       // firing 1 open, FRAMES 1
-      copies_during_core_reset(32'h0000_0107, 32'h0000_0001, 32'h0000_0700, core_assert_ns + 200.0,
+      copies_during_core_reset(32'h0000_0107, 32'h0000_0001, 32'(channels - 1) << 8, core_assert_ns + 200.0,
                                "second core reset");
       wait_until_ns(core_assert_ns + 220.0);
       // fire is high across edge 1, rst_n rises just before it
@@ -1147,7 +1147,7 @@ module troilite_mts_tb;
       o_fire = 1'b0;
       if (core_edge != 1) fail($sformatf("first ignored strobe at edge %0d", core_edge));
       fork
-        copies_after_core_reset(32'h0000_0107, 32'h0000_0001, 32'h0000_0700, 32'hFFFF_FFFF, 2200.0,
+        copies_after_core_reset(32'h0000_0107, 32'h0000_0001, 32'(channels - 1) << 8, 32'hFFFF_FFFF, 2200.0,
                                 "second core reset");
       join_none
       ticks(2);

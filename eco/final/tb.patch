@@ -1,6 +1,6 @@
 diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
---- a/tb/mts_ref_pkg.sv	2026-12-24 02:32:50.989984913 +0000
-+++ b/tb/mts_ref_pkg.sv	2026-12-24 02:25:34.414721992 +0000
+--- a/tb/mts_ref_pkg.sv	2026-12-24 02:42:58.402853035 +0000
++++ b/tb/mts_ref_pkg.sv	2026-12-24 02:42:58.407888481 +0000
 @@ -115,6 +115,48 @@
      return v;
    endfunction
@@ -153,8 +153,8 @@ diff -ruN a/tb/mts_ref_pkg.sv b/tb/mts_ref_pkg.sv
            for (int r = 0; r < n_ranges; r++) begin
              int acc = 0;
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-24 02:32:50.989919891 +0000
-+++ b/tb/run.sh	2026-12-24 02:25:44.966536662 +0000
+--- a/tb/run.sh	2026-12-24 02:42:58.402759871 +0000
++++ b/tb/run.sh	2026-12-24 02:42:58.408330528 +0000
 @@ -12,7 +12,7 @@
  else
    build=${TB_BUILD:-$root/build/tb_$channels}
@@ -165,8 +165,8 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  
  # design sources: TB_DUT_FILES overrides, packages go first
 diff -ruN a/tb/troilite_mts_tb.sv b/tb/troilite_mts_tb.sv
---- a/tb/troilite_mts_tb.sv	2026-12-24 02:32:50.990036760 +0000
-+++ b/tb/troilite_mts_tb.sv	2026-12-24 02:32:50.970849325 +0000
+--- a/tb/troilite_mts_tb.sv	2026-12-24 02:52:38.260812143 +0000
++++ b/tb/troilite_mts_tb.sv	2026-12-24 02:52:38.266439606 +0000
 @@ -9,6 +9,8 @@
    localparam real DRIVE       = 0.1;
    localparam real APB_DRIVE   = 1.0;
