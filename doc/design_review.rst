@@ -667,10 +667,10 @@ found those correct. The table keeps the two findings.
        fall of ``rst_n``. A ``REALIGN`` then acts after the second reset; in
        the final revision it clears the held strobe, as before the change.
      - minor
-     - Not mended in release 1.5; listed in the README's known weaknesses.
-       The mend is a level from a ``pclk`` reset synchronizer of ``rst_n``
-       that clears pending commands at every fall, with writes made during
-       the reset kept in a register of their own until it releases.
+     - Mended in release 1.6. A ``pclk`` reset synchronizer of ``rst_n``
+       clears pending commands at every fall, writes made while it is low
+       wait in a register of their own until it releases, and a release
+       that a second fall cancels is seen in ``rst_n`` sampled as a level.
    * - The copy of the core reset falls asynchronously to ``pclk`` and is
        read as data by the drop's edge detector and, through longer logic,
        by the pending register. A fall inside the skew between the two paths
@@ -678,6 +678,55 @@ found those correct. The table keeps the two findings.
        the reset; shown with 30 ps of added delay on one path. No crossing
        entry covers the copy used as data.
      - minor
-     - Not mended in release 1.5; listed with the item above. The same mend
-       clears the pending register through its asynchronous clear, which is
-       the path a reset is timed for.
+     - Mended in release 1.6. The pending register is cleared through its
+       asynchronous clear, the path a reset is timed for, and the drop no
+       longer reads the copy of the core reset. Both new chains have crossing
+       entries.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 changes the APB side of the command handshake in both revisions,
+so that every fall of ``rst_n`` drops every command written before it (run
+record "Release 1.6: commands at two close core resets"). The change was
+reviewed after it was committed and before the layouts were signed, from its
+diff and the interface, by a reviewer who had no part in it. The reviewer
+compared a bench of the reset and crossing modules against a model of the
+interface's rule: the second fall's phase in 0.1 ns steps over a ``pclk``
+period, high gaps of 0.3 to 40 ns, lows of 1 to 33 ns and the write ending
+at every edge around both pulses (147,300 cases in each revision, at two
+``clk`` periods each, and 179,457 more with wider lows). Falls and rises
+within 150 ps of an edge were swept with 100 ps added to each of the five
+new paths in every combination (250,048 cases), with an APB reset across the
+pulses (38,412 cases), and power-up in four-state simulation. The old RTL
+failed 18,990 of the main cases. Nothing in the RTL was found wrong. The
+table keeps the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Finding
+     - Severity
+     - Fix
+   * - A low of ``rst_n`` between two ``pclk`` edges is not seen by the
+       level sampled on ``pclk``, so two highs of one edge each around it
+       count as one high of two edges, and a command written before them is
+       dropped. The rule as first written called that one reset, under
+       which the command would be carried out (2,000 of the 147,300 cases).
+     - low
+     - The RTL follows the requirement, since a fall came after the write.
+       The interface now says that a high ends a reset once ``rst_n`` is
+       high at two successive ``pclk`` edges, even if it falls between them.
+   * - The integration notes said only that a command written before a
+       fall is dropped.
+     - low
+     - They now also say that one written while ``rst_n`` is low is
+       carried out after it.
+   * - The two pending-command flops now have an asynchronous clear, so
+       the scan swap leaves them off the chains like the reset
+       synchronizers; lint notes the reset synchronizer's output used both
+       as a clear and as data.
+     - low
+     - Kept. The data uses are judged by the skew sweep above, and the
+       two flops' logic is not observable by scan.

@@ -215,8 +215,9 @@ Resets and start-up
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers inside the block. Each acts on its own domain, except that
-``rst_n`` also clears the APB side of the command handshake, so a command still
-in flight when it falls is dropped. In the final revision ``rst_n`` clears the
+``rst_n`` also clears the APB side of the command handshake, so a command
+written before it falls is dropped, and one written while it is low is carried
+out after it. In the final revision ``rst_n`` clears the
 APB side of every handshake between the domains and holds
 ``STATUS.CONFIG_BUSY`` at 1 until the exchange after the reset has ended.
 

@@ -138,10 +138,15 @@ event                               outcome
 ``rst_n`` low                       the firing in progress is abandoned; the sequencer, error
                                     counters and ``STATUS`` return to reset values; APB
                                     registers keep their values and APB keeps working
-command in flight when ``rst_n``    dropped; the core reset sets ``ALIGNED``, makes the next
-falls                               strobe firing 0 and clears the counters, as the commands
-                                    would. A ``CMD`` write while ``rst_n`` is low is carried
-                                    out after the reset
+command written before ``rst_n``    dropped, however soon the fall follows another reset;
+falls                               the core reset sets ``ALIGNED``, makes the next strobe
+                                    firing 0 and clears the counters, as the commands would.
+                                    A ``CMD`` write while ``rst_n`` is low is carried out
+                                    after the reset. For commands, a high of ``rst_n`` ends
+                                    a reset only once ``rst_n`` is high at two successive
+                                    rising edges of ``pclk``, even if it falls between them;
+                                    a shorter high joins the lows on either side of it into
+                                    one reset
 edges 1 to 4 after ``rst_n`` rises  ``fire`` is ignored; the reset gates on ``smpN_ready`` and
                                     ``bf_valid`` release after edge 4
 edge 5 and later                    ``fire`` is taken; it starts firing 0 once the core side
