@@ -4,7 +4,7 @@
 usage: flat_tables.py paths DIR     the recorded paths, flat against each level's sign-off set-up
        flat_tables.py parts DIR     every difference over 2 ps, part by part
        flat_tables.py budgets DIR   the partition's port budgets against the routed top
-       flat_tables.py measured DIR...   the budgets that the routed tops present, where short
+       flat_tables.py measured BUDGETS.sdc DIR...   the budgets that the routed tops present
        flat_tables.py clocks DIR    clk at each partition, flat and alone
        flat_tables.py pins DIR      every partition pin's worst path, top against flat
 """
@@ -278,34 +278,53 @@ def pins_table(pins):
     return text
 
 
-def measured_budgets(folders):
-    """The budgets that the routed tops present, where they fall short of the constraints':
-    the worst over both revisions, every pin of a group and each corner role."""
+def current_budgets(path):
+    """The sign-off modes' budgets in force: {(mode, role, group, side): value}."""
+    body = re.search(r"^set measured \{\n(.*?)^\}", Path(path).read_text(), re.M | re.S).group(1)
+    budgets = {}
+    for line in body.splitlines():
+        mode, role, group, side, value = line.split()
+        budgets[(mode, role, group, side)] = float(value)
+    return budgets
+
+
+def measured_budgets(budget_file, folders):
+    """The budgets that the routed tops present, where they are tighter than the constraints':
+    the worst over both revisions, every pin of a group and each corner role. The margins
+    were read with the budgets of budget_file in force, so each value is that budget moved by
+    the margin. In scan shift the typical role takes the slow role's setup lines."""
+    current = current_budgets(budget_file)
     worst = {}
     for folder in folders:
-        for key, entry in budget_margins(json.loads((Path(folder) / "budgets.json").read_text())).items():
-            for slot, (margin, pin) in entry.items():
-                if key not in worst:
-                    worst[key] = {}
-                if slot not in worst[key] or margin < worst[key][slot]:
-                    worst[key][slot] = margin
-    lines = []
-    for (mode, group, direction), entry in sorted(worst.items()):
-        for (side, corner), margin in sorted(entry.items()):
-            if margin >= 0:
-                continue
-            role = ROLES[corner]
-            if side == "max":
-                value = math.ceil(budget_of(group, mode) - margin)
-            else:
-                value = math.floor(margin)
-            lines.append(f"{mode} {role} {group} {direction} {side} {value}")
+        for (mode, group, _), entry in budget_margins(json.loads((Path(folder) / "budgets.json").read_text())).items():
+            for (side, corner), (margin, pin) in entry.items():
+                key = (mode, ROLES[corner], group, side)
+                if key not in worst or margin < worst[key]:
+                    worst[key] = margin
+    values = {}
+    for (mode, role, group, side), margin in worst.items():
+        if side == "max":
+            value = math.ceil(current.get((mode, role, group, side), budget_of(group, mode)) - margin)
+            if value > budget_of(group, mode):
+                values[(mode, role, group, side)] = value
+        else:
+            value = math.floor(current.get((mode, role, group, side), 0.0) + margin)
+            if value < 0:
+                values[(mode, role, group, side)] = value
+    for (mode, role, group, side), value in list(values.items()):
+        if mode == "shift" and role == "slow" and side == "max":
+            values[(mode, "typical", group, side)] = value
+        elif mode == "shift" and role == "typical" and side == "max" and (mode, "slow", group, side) not in values:
+            del values[(mode, role, group, side)]
+    order = {"func": 0, "shift": 1, "slow": 0, "typical": 1, "fast": 2, "max": 0, "min": 1}
+    lines = [f"    {mode} {role} {group} {side} {value}" for (mode, role, group, side), value in
+             sorted(values.items(), key=lambda item: (order[item[0][0]], item[0][2], order[item[0][3]], order[item[0][1]]))]
     return "\n".join(lines)
 
 
 def main():
-    if len(sys.argv) >= 3 and sys.argv[1] == "measured":
-        print(measured_budgets(sys.argv[2:]))
+    if len(sys.argv) >= 4 and sys.argv[1] == "measured":
+        print(measured_budgets(sys.argv[2], sys.argv[3:]))
         return 0
     if len(sys.argv) == 3 and sys.argv[1] == "pins":
         print(pins_table(json.loads((Path(sys.argv[2]) / "pins.json").read_text())))
