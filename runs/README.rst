@@ -58,6 +58,12 @@ bc6fc25     troilite_mts_f  routed        +31.2    0          +11.8      0      
 5cd4552     troilite_mts    clean build   +39.8    0          +9.5       0         0      22,737, 4,238 um2
 5cd4552     mts_part_final  clean build   +40.9    0          +13.4      0         0      16,252, 2,941 um2
 5cd4552     troilite_mts_f  clean build   +42.8    0          +11.4      0         0      25,882, 4,910 um2
+82d8693     troilite_mts    routed        +39.6    0          +9.8       0         -      22,663, 4,227 um2
+82d8693     troilite_mts_f  routed        +10.0    0          +13.5      0         -      25,933, 4,913 um2
+40cdfbf     mts_part        sign-off      +25.2    0          +9.5       0         0      14,215, 2,640 um2
+40cdfbf     troilite_mts    sign-off      +71.6    0          +9.7       0         0      22,663, 4,227 um2
+40cdfbf     mts_part_final  sign-off      +40.9    0          +13.4      0         0      16,252, 2,941 um2
+40cdfbf     troilite_mts_f  sign-off      +24.2    0          +13.1      0         0      25,933, 4,913 um2
 ==========  ==============  ============  =======  =========  =========  ========  =====  ===================
 
 The first trial placement ran before the SRAM keep-out went from 2 to 4 um
@@ -105,13 +111,18 @@ Records:
 - ``013-release-1.5.rst``: the short core reset that opened the ports early,
   the command written before a core reset, ``fire``'s pin, their tests, both
   tops laid out anew and their sign-off
+- ``014-release-1.6.rst``: commands at two close core resets, their test
+  and review, both tops laid out anew, the partition's port budgets measured
+  again, and the sign-off of release 1.6
 
 ``troilite_mts_f`` is ``troilite_mts_final``. The rows of e0e0db9, cd4d8a6,
 6557641, 86cb5fc, b83a4cc and 5cd4552 are the sign-off runs of ``make
-signoff`` in a clean clone of that commit, recorded with ``--record``;
-``runs/signoff.csv`` holds the figures of 5cd4552, whose partitions' layouts
-are b83a4cc's and whose tops are laid out anew. The rows of bc6fc25 are the
-flow's own final reports of the new tops (router's extraction). The layouts of
+signoff`` in a clean clone of that commit, recorded with ``--record``. The
+sign-off rows of 40cdfbf are whole runs with ``--record`` in a working build
+that copies 5cd4552's rebuild and lays out both tops again from the committed
+sources, and ``runs/signoff.csv`` holds their figures; the partitions' layouts
+are b83a4cc's. The rows of bc6fc25 and 82d8693 are the flow's own final
+reports of the new tops (router's extraction). The layouts of
 b83a4cc are 86cb5fc's, and only the base
 partition's slacks moved, with the port budgets that the routed tops present;
 the rest of the figures equal 86cb5fc's but for the tops' power at the

@@ -9,10 +9,10 @@ mts_part,core_area_um2,3966.87
 mts_part,die_area_um2,21005.7
 mts_part,excepted_endpoints,0
 mts_part,exceptions,2
-mts_part,hold_slack_ns,0.00934
+mts_part,hold_slack_ns,0.009547
 mts_part,period_ns,0.8888
 mts_part,power_mw,51.6842
-mts_part,setup_slack_ns,0.0262
+mts_part,setup_slack_ns,0.0252
 mts_part,synth_cells,12564
 mts_part,timed_endpoints,19428
 mts_part,wire_length_um,232419
@@ -40,36 +40,36 @@ troilite_mts,bench_idle_end_ns,46214.7
 troilite_mts,bench_idle_start_ns,44014.2
 troilite_mts,bench_sustained_end_ns,43996.5
 troilite_mts,bench_sustained_start_ns,17778.3
-troilite_mts,cell_area_um2,4238.44
+troilite_mts,cell_area_um2,4227.44
 troilite_mts,core_area_um2,133105
 troilite_mts,die_area_um2,136832
-troilite_mts,excepted_endpoints,648
+troilite_mts,excepted_endpoints,660
 troilite_mts,exceptions,10
-troilite_mts,hold_slack_ns,0.009488
+troilite_mts,hold_slack_ns,0.009683
 troilite_mts,max_delays_ns,0.8888
 troilite_mts,period_ns,0.8888
-troilite_mts,power_mw,229.909
-troilite_mts,setup_slack_ns,0.039789
-troilite_mts,synth_cells,17981
-troilite_mts,timed_endpoints,33636
-troilite_mts,wire_length_um,403821
+troilite_mts,power_mw,229.813
+troilite_mts,setup_slack_ns,0.071557
+troilite_mts,synth_cells,18137
+troilite_mts,timed_endpoints,33666
+troilite_mts,wire_length_um,411363
 troilite_mts_final,bench_channel_msps,68.62
 troilite_mts_final,bench_idle_end_ns,46218.2
 troilite_mts_final,bench_idle_start_ns,44017.8
 troilite_mts_final,bench_sustained_end_ns,44000
 troilite_mts_final,bench_sustained_start_ns,17780
-troilite_mts_final,cell_area_um2,4909.74
-troilite_mts_final,cells_over_base,1.15078
-troilite_mts_final,cells_over_plan,1.72108
+troilite_mts_final,cell_area_um2,4912.95
+troilite_mts_final,cells_over_base,1.16348
+troilite_mts_final,cells_over_plan,1.74008
 troilite_mts_final,core_area_um2,133105
 troilite_mts_final,die_area_um2,136832
-troilite_mts_final,excepted_endpoints,968
+troilite_mts_final,excepted_endpoints,980
 troilite_mts_final,exceptions,10
-troilite_mts_final,hold_slack_ns,0.011396
+troilite_mts_final,hold_slack_ns,0.013078
 troilite_mts_final,max_delays_ns,0.8888
 troilite_mts_final,period_ns,0.8888
-troilite_mts_final,power_mw,231.597
-troilite_mts_final,setup_slack_ns,0.042789
-troilite_mts_final,synth_cells,20653
-troilite_mts_final,timed_endpoints,39226
-troilite_mts_final,wire_length_um,454169
+troilite_mts_final,power_mw,231.473
+troilite_mts_final,setup_slack_ns,0.024201
+troilite_mts_final,synth_cells,20881
+troilite_mts_final,timed_endpoints,39256
+troilite_mts_final,wire_length_um,453137
