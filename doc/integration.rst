@@ -112,10 +112,10 @@ partition      0.5%   ideal, at its M6 pins                 0.19%
 together       3%                                           2.16%
 =============  =====  ====================================  =================
 
-The measured figures are those of the base revision's sign-off runs in the
-clean rebuild of commit 5cd4552, at the sustained window of the workload run.
-The final revision's, in the same rebuild, are 1.99% at the top and 0.27%
-in the partition, 2.25% together.
+The measured figures are those of the base revision's sign-off runs of
+release 1.6 (commit 40cdfbf), at the sustained window of the workload run.
+The final revision's, in the same runs, are 1.99% at the top and 0.27% in the
+partition, 2.25% together.
 
 Clocks
 ------
@@ -135,22 +135,22 @@ Both clocks must arrive free-running. The block gates its own trees. The top's
 ``clk`` tree runs along the strip and drops to each partition's clock pin at
 the middle of its north edge, and each partition's tree hangs below its own root
 clock gate. Skew over every register and SRAM clock pin of both levels is held
-within 100 ps (78.7 ps at SS in the base revision and 71.3 ps in the
-final revision, in the clean rebuild of commit 5cd4552).
+within 100 ps (78.8 ps at SS in the base revision and 88.4 ps in the
+final revision, in release 1.6's layouts).
 
 The clock latency inside the block is given by the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins in the top's timing views. The
 table gives the rising edge at an input transition of 20 ps, from the base
-revision's hand-off views in the clean rebuild of commit 5cd4552, written from
-the sign-off's extraction. The early figure carries the 0.95 derate and the
+revision's hand-off views of release 1.6 (commit 40cdfbf), written from the
+sign-off's extraction. The early figure carries the 0.95 derate and the
 late one the 1.05 derate. The arcs grow slowly with the input transition.
 
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    461.1 ps        552.9 ps        60.3 ps         70.4 ps
-typical   TT, 0.70 V, 25 C     353.2 ps        420.3 ps        45.5 ps         52.9 ps
-fast      FF, 0.77 V, 0 C      290.6 ps        344.9 ps        36.9 ps         42.5 ps
+slow      SS, 0.63 V, 100 C    444.3 ps        538.9 ps        57.3 ps         65.1 ps
+typical   TT, 0.70 V, 25 C     337.6 ps        409.3 ps        44.1 ps         49.6 ps
+fast      FF, 0.77 V, 0 C      275.6 ps        336.8 ps        36.4 ps         40.8 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
 The final revision's hand-off views in the same rebuild give the figures
@@ -160,18 +160,18 @@ larger configuration snapshot put 1,445 flops on ``pclk`` (165 in the base).
 ========  ===================  ==============  ==============  ==============  ==============
 view      conditions           ``clk`` early   ``clk`` late    ``pclk`` early  ``pclk`` late
 ========  ===================  ==============  ==============  ==============  ==============
-slow      SS, 0.63 V, 100 C    463.6 ps        550.3 ps        190.4 ps        210.8 ps
-typical   TT, 0.70 V, 25 C     351.0 ps        421.8 ps        144.0 ps        159.6 ps
-fast      FF, 0.77 V, 0 C      284.6 ps        348.5 ps        116.3 ps        130.0 ps
+slow      SS, 0.63 V, 100 C    470.1 ps        571.5 ps        189.5 ps        213.1 ps
+typical   TT, 0.70 V, 25 C     360.8 ps        433.1 ps        145.6 ps        161.3 ps
+fast      FF, 0.77 V, 0 C      292.4 ps        355.9 ps        118.8 ps        132.0 ps
 ========  ===================  ==============  ==============  ==============  ==============
 
 The port budgets below do not count from the clock pin. They count from the
 clock's arrival at the register nearest the mean arrival of the block's own
 tree, and the hand-off SDC names that register with ``-reference_pin`` (in the
-base hand-off of the clean rebuild of commit 5cd4552,
-``u_reorder[0].u_collect.g_channel[0].data_q[100]`` for ``clk`` and
-``u_apb.chan_en[16]`` for ``pclk``; in the final hand-off ``u_reorder[3].u_collect.g_channel[7].data_q[101]`` and
-``u_cfg_xing.cfg_hold_q[103]``). The
+base hand-off of release 1.6, ``u_reorder[1].u_collect.g_channel[4].data_q[0]``
+for ``clk`` and ``u_cfg_xing.cfg_hold_q[27]`` for ``pclk``; in the final
+hand-off ``u_reorder[1].u_collect.slot_data[105]`` and
+``u_apb.g_coef[16].coef_q[0]``). The
 register moves with each layout. The SoC's registers at these ports must
 therefore be clocked at about the block's mean arrival, roughly 500 ps after
 the ``clk`` pin at SS. The SoC's clock tree should take the block's clock
@@ -397,25 +397,25 @@ Timing by the views
 The block's sign-off times the top with the partitions' views, and the SoC
 will time the block by the top's views, so both were read against flat timing
 of the whole hierarchy on the signed layouts (``make flat-record flat-pins``
-in the clean rebuild of commit 5cd4552; ``runs/012-flat-timing.rst`` explains
-the reading). Inside a partition and inside the top the two readings are the
-same. Through every pin of the partitions, on the worst path between a top
-register and a partition register, the top's sign-off reads at most 0.5 ps
-more setup slack than flat and at most 2.7 ps more hold slack, the latter on
-nine output pins of the final revision (1.5 ps in the base). Elsewhere the
-views are pessimistic, by up to 13 ps on a boundary path.
+on release 1.6's layouts; ``runs/012-flat-timing.rst`` explains the reading).
+Inside a partition and inside the top the two readings are the same. Through
+every pin of the partitions, on the worst path between a top register and a
+partition register, the top's sign-off reads at most 0.3 ps more setup slack
+than flat and at most 2.5 ps more hold slack, the latter on six output pins of
+the final revision (1.3 ps in the base). Elsewhere the views are pessimistic,
+by up to 20.3 ps on a boundary path.
 
 The block's port budgets count from the mean clock arrival over the top's own
 registers, as the sign-off counts them, while flat timing counts from every
 register of the hierarchy. On the paths between the block's ports and the
-partitions the top's sign-off therefore reads up to 17.6 ps more hold slack
-at SS than flat in the base and 13.8 ps in the final revision (6.9 and 9.7 ps
-at FF), and up to 12.8 ps more setup slack at SS in the base. The block meets
+partitions the top's sign-off therefore reads up to 9.3 ps more hold slack
+at SS than flat in the base and 7.7 ps in the final revision (5.1 and 5.6 ps
+at FF), and up to 11.1 ps more setup slack at SS in the base. The block meets
 them in flat timing.
 
 Keep 3 ps of hold margin at the block's pins when the SoC times the block by
-its views. If it times the ports by the budgets above instead, keep 18 ps more
-hold and 13 ps more setup on them, or take the budgets from the flat figures.
+its views. If it times the ports by the budgets above instead, keep 10 ps more
+hold and 12 ps more setup on them, or take the budgets from the flat figures.
 
 Inside the block, ``clk`` reaches each partition's clock pin as below, from
 flat timing at SS (late) and FF (early). The partitions' own port budgets
@@ -425,27 +425,27 @@ figures.
 ========  =========  ========  ================  =============  ======  =============
 revision  partition  corner    at its clock pin  register mean  inside  inside, alone
 ========  =========  ========  ================  =============  ======  =============
-base      u_part0    SS late   337.6             556.6          219.0   232.3
-base      u_part1    SS late   330.7             548.8          218.1   232.3
-base      u_part2    SS late   320.9             538.9          218.0   232.3
-base      u_part3    SS late   325.1             544.1          219.0   232.3
-base      u_part0    FF early  198.6             300.0          101.4   105.2
-base      u_part1    FF early  193.0             294.0          101.0   105.2
-base      u_part2    FF early  189.0             290.0          101.0   105.2
-base      u_part3    FF early  192.1             293.6          101.5   105.2
-final     u_part0    SS late   328.4             556.8          228.3   245.0
-final     u_part1    SS late   315.6             542.6          227.0   245.0
-final     u_part2    SS late   312.3             540.8          228.5   245.0
-final     u_part3    SS late   323.2             551.8          228.6   245.0
-final     u_part0    FF early  190.1             295.7          105.5   110.6
-final     u_part1    FF early  177.0             281.7          104.6   110.6
-final     u_part2    FF early  181.0             286.6          105.6   110.6
-final     u_part3    FF early  190.0             295.7          105.7   110.6
+base      u_part0    SS late   326.7             542.1          215.5   232.3
+base      u_part1    SS late   319.5             534.8          215.3   232.3
+base      u_part2    SS late   296.0             512.0          216.0   232.3
+base      u_part3    SS late   322.5             537.7          215.1   232.3
+base      u_part0    FF early  192.0             291.7          99.7    105.2
+base      u_part1    FF early  186.2             285.8          99.7    105.2
+base      u_part2    FF early  169.2             269.0          99.8    105.2
+base      u_part3    FF early  192.2             291.8          99.6    105.2
+final     u_part0    SS late   341.2             568.4          227.1   245.0
+final     u_part1    SS late   327.7             557.9          230.2   245.0
+final     u_part2    SS late   344.8             572.8          228.0   245.0
+final     u_part3    SS late   351.1             578.3          227.2   245.0
+final     u_part0    FF early  199.1             304.1          105.0   110.6
+final     u_part1    FF early  183.1             288.8          105.7   110.6
+final     u_part2    FF early  196.8             301.7          104.8   110.6
+final     u_part3    FF early  207.4             312.4          105.0   110.6
 ========  =========  ========  ================  =============  ======  =============
 
 "At its clock pin" is the arrival at the first cell inside the partition, and
 "inside" the partition's own tree from there to its registers' mean, in ps, from
-``make flat-record`` in the clean rebuild of commit 5cd4552.
+``make flat-record`` on release 1.6's layouts.
 "Inside, alone" is the registers' mean in the partition's own sign-off,
 counted from its clock port, which it drives by a ``BUFx2_ASAP7_75t_R``; that
 cell's 15 to 20 ps is most of the difference.
